@@ -1,0 +1,26 @@
+// ----------------------------------------------------------------------------
+// fakeram7_128x64.sv : simulation model of the 128 x 64 SRAM macro
+// ----------------------------------------------------------------------------
+
+module fakeram7_128x64 (
+  input  logic        clk,
+  input  logic        ce_in,
+  input  logic        we_in,
+  input  logic [6:0]  addr_in,
+  input  logic [63:0] wd_in,
+  output logic [63:0] rd_out
+);
+
+  logic [63:0] memory [0:127];
+
+  // A write returns the old word, as the macro does
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      rd_out <= memory[addr_in];
+      if (we_in) begin
+        memory[addr_in] <= wd_in;
+      end
+    end
+  end
+
+endmodule

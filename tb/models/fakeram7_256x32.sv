@@ -1,0 +1,26 @@
+// ----------------------------------------------------------------------------
+// fakeram7_256x32.sv : simulation model of the 256 x 32 SRAM macro
+// ----------------------------------------------------------------------------
+
+module fakeram7_256x32 (
+  input  logic        clk,
+  input  logic        ce_in,
+  input  logic        we_in,
+  input  logic [7:0]  addr_in,
+  input  logic [31:0] wd_in,
+  output logic [31:0] rd_out
+);
+
+  logic [31:0] memory [0:255];
+
+  // A write returns the old word, as the macro does
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      rd_out <= memory[addr_in];
+      if (we_in) begin
+        memory[addr_in] <= wd_in;
+      end
+    end
+  end
+
+endmodule
