@@ -258,7 +258,7 @@ to 0 and W^2m in bits 63 to 32, table B word m holds W^3m and W^4m in the same w
 W = exp(-j 2 pi / N_b) for the region's base size N_b. The quantization of the fields is
 defined in the Quiltra-DFTP Transform Engine Specification. A region of base size N_b takes floor(N_b / 8) + 1
 words from its base. A descriptor of size N uses a region whose N_b is a multiple of N, with
-stride N_b / N.
+stride N_b / N. A core reset clears TW_ADDR and TW_DATA_LO.
 
 The host writes a word by writing TW_ADDR once, then TW_DATA_LO and TW_DATA_HI for each word.
 The write of TW_DATA_HI stores {TW_DATA_HI, TW_DATA_LO} at TW_ADDR and adds one to the word
@@ -268,7 +268,9 @@ reads the tables, the store waits, and ``reg_ack`` rises only after it.
 Configuration rule: the regions of one lane must lie inside 256 words and must not overlap
 a region in use. Two size families of any base sizes fit (960 and 900 take 121 and 113
 words), as does any set of sizes that divide one base. The host assigns users to lanes by this
-rule. The tables keep their contents through a core reset.
+rule. The tables keep their contents through a core reset. A broadcast twiddle write that a
+core reset aborts may have been stored in any subset of the lanes, so after ABORTED the host
+writes TW_ADDR and the whole region again.
 
 7. Resets
 =========
@@ -280,19 +282,25 @@ rule. The tables keep their contents through a core reset.
 at least four ``clk`` cycles. A core reset alone clears the lanes (descriptors, staging
 registers, counters and all transfers in progress), the crossbar, the grid control, the
 core half of the register port and the register bus. Each lane then writes zero to its whole
-grid, which takes about 260 cycles. ``sym_ready`` stays low from the start of the reset until
-the clearing ends, and ``grid_avail`` stays low until a new symbol is complete.
+grid, which takes about 260 cycles. ``sym_ready`` and ``grid_avail`` fall within five cycles
+of the falling edge of ``rst_n``, because the reset passes a synchronizer. ``sym_ready`` then
+stays low until the clearing ends, and ``grid_avail`` stays low until a new symbol is
+complete.
+
+A readout in progress ends. ``grid_valid`` falls within five cycles of the falling edge of
+``rst_n`` and stays low until a new symbol is read, and the symbol being read is lost.
 
 The symbol sources are not reset. After a core reset each source must drop the symbol that
 it had not finished, on all lanes, and restart every stream with the header of a new
 symbol. The first beat that a stream accepts after a core reset is taken as a header.
 
-A register access that is in progress when the core reset begins is completed by the
-register port without being performed. A write is dropped, a read returns zero, and
+A register access that the core half has taken when the core reset reaches it is completed
+by the register port without being performed. A write is dropped, a read returns zero, and
 PORT_STATUS.ABORTED is set. ``reg_ack`` stays low while the core is in reset, so this
 completion comes after the reset ends. The access is never performed later, even for a
-reset of one cycle. An access that starts while the core is in reset waits and is performed
-after the reset.
+reset shorter than a ``reg_clk`` period. A request that reaches the core half in the first
+two cycles of the reset, or that starts while the core is in reset, waits and is performed
+after the reset. An access whose acknowledge is already on its way back completes normally.
 
 7.2 Register port reset
 -----------------------
@@ -301,7 +309,8 @@ after the reset.
 low for at least four ``reg_clk`` cycles. It clears only the register-clock half of the port,
 including ABORTED. The host must drop ``reg_req`` while ``rst_reg_n`` is low and must treat
 an interrupted access as unknown: it may or may not have been performed, and it is never
-performed twice. After the reset the port performs the next access that the host starts,
+performed twice. A request held high through the reset is not taken as a new access until
+``reg_req`` has been seen low. After the reset the port performs the next access that the host starts,
 from the first cycle, as soon as the core half has finished any access that it was
 performing.
 
@@ -310,8 +319,9 @@ performing.
 
 The readout delivers eight subcarriers in every cycle of a readout, 4,096 subcarriers in 512
 cycles. With back-to-back requests a new grid can be read every 548 cycles or less, which
-serves 80 antenna-carrier streams at 30 kHz spacing (28,000 grids per second, one every
-548.6 cycles at 1,228.8 MHz), provided the lanes fill a grid within that period.
+serves 80 antenna-carrier streams at 30 kHz spacing (28,000 symbols per second each,
+2,240,000 grids per second in all, one every 548.6 cycles at 1,228.8 MHz), provided the
+lanes fill a grid within that period.
 
 A 960-point transform completes within 1,500 cycles of its last sample accepted at the top's
 port. The fill limits per size, the transform times and the user mixes that fill a grid in
@@ -347,49 +357,58 @@ The interface between the top and each ``dftp_lane`` partition is internal, but 
 timing boundary of the hardened partition. Every lane port is registered inside the lane,
 and every top endpoint of a lane port is a top register.
 
-==================  ===  ====  =========================================================================
-Port                Dir  Bits  Function
-==================  ===  ====  =========================================================================
-``clk``             in   1     Core clock
-``rst_n``           in   1     Synchronized core reset from the top, active low
-``sym_valid``       in   1     Stream beat from the top's stream pipeline
-``sym_last``        in   1     Beat ends a block
-``sym_data``        in   32    Beat data
-``sym_credit``      out  1     Pulse: one beat of space freed in the lane's input queue
-``xbar_tx_valid``   out  1     Crossbar word to send
-``xbar_tx_dest``    out  3     Destination lane, subcarrier bits 2:0
-``xbar_tx_word``    out  42    Bits 41:32 grid address (buffer, s[11:4], s[3]), bits 31:0 sample
-``xbar_tx_credit``  in   1     Pulse: one word of space freed in the lane's crossbar queue at the top
-``xbar_rx_valid``   in   1     Grid write into this lane
-``xbar_rx_word``    in   42    Grid address and sample, as ``xbar_tx_word``
-``cfg_req``         in   1     Pulse: register access for this lane
-``cfg_we``          in   1     Access is a write
-``cfg_addr``        in   8     Register offset in the lane window
-``cfg_wdata``       in   32    Write data
-``cfg_ack``         out  1     Pulse: access done
-``cfg_rdata``       out  32    Read data, valid with ``cfg_ack``
-``ctl_grant``       in   1     Pulse: map the next symbol into buffer ``ctl_grant_buffer``
-``ctl_grant_buffer``in   1     Grid symbol buffer granted
-``ctl_eos``         out  1     Pulse: the lane's last crossbar word of the symbol has been sent
-``ctl_ready``       out  1     The lane's grid clearing after reset has ended
-``rdo_start``       in   1     Pulse: read out buffer ``rdo_buffer``
-``rdo_buffer``      in   1     Grid symbol buffer to read
-``rdo_valid``       out  1     ``rdo_data`` holds this lane's subcarrier of the current grid word
-``rdo_data``        out  32    Sample of subcarrier 8w + l in word w
-``rdo_done``        out  1     Pulse: readout and zeroing of the buffer have ended in this lane
-``scan_en``         in   1     Scan shift enable
-``scan_mode``       in   1     Test mode
-``scan_in``         in   8     Scan chain inputs
-``scan_out``        out  8     Scan chain outputs
-==================  ===  ====  =========================================================================
+======================  ===  ====  =========================================================================
+Port                    Dir  Bits  Function
+======================  ===  ====  =========================================================================
+``clk``                 in   1     Core clock
+``rst_n``               in   1     Synchronized core reset from the top, active low
+``sym_valid``           in   1     Stream beat from the top's stream pipeline
+``sym_last``            in   1     Beat ends a block
+``sym_data``            in   32    Beat data
+``sym_credit``          out  1     Pulse: one beat of space freed in the lane's input queue
+``xbar_tx_valid``       out  1     Crossbar word to send
+``xbar_tx_dest``        out  3     Destination lane, subcarrier bits 2:0
+``xbar_tx_word``        out  42    Bits 41:32 grid address (buffer, s[11:4], s[3]), bits 31:0 sample
+``xbar_tx_credit``      in   1     Pulse: one word of space freed in the lane's crossbar queue at the top
+``xbar_rx_valid``       in   1     Grid write into this lane
+``xbar_rx_word``        in   42    Grid address and sample, as ``xbar_tx_word``
+``cfg_req``             in   1     Pulse: register access for this lane
+``cfg_we``              in   1     Access is a write
+``cfg_addr``            in   8     Register offset in the lane window
+``cfg_wdata``           in   32    Write data
+``cfg_ack``             out  1     Pulse: access done
+``cfg_rdata``           out  32    Read data, valid with ``cfg_ack``
+``ctl_grant``           in   1     Pulse: map the next symbol into buffer ``ctl_grant_buffer``
+``ctl_grant_buffer``    in   1     Grid symbol buffer granted
+``ctl_eos``             out  1     Pulse: the lane's last crossbar word of the symbol has been sent
+``ctl_ready``           out  1     The lane's grid clearing after reset has ended
+``rdo_start``           in   1     Pulse: read out buffer ``rdo_buffer``
+``rdo_buffer``          in   1     Grid symbol buffer to read
+``rdo_valid``           out  1     ``rdo_data`` holds this lane's subcarrier of the current grid word
+``rdo_data``            out  32    Sample of subcarrier 8w + l in word w
+``rdo_done``            out  1     Pulse: readout and zeroing of the buffer have ended in this lane
+``scan_en``             in   1     Scan shift enable
+``scan_mode``           in   1     Test mode
+``scan_in``             in   8     Scan chain inputs
+``scan_out``            out  8     Scan chain outputs
+======================  ===  ====  =========================================================================
 
 Grid bank p of a lane holds symbol buffer p div 2, subcarriers with s[3] = p mod 2, at row
-s[11:4]. A lane reads grid word w of buffer b from bank 2b + w[0] at row w[9:1], so each bank
+s[11:4]. A lane reads grid word w of buffer b from bank 2b + w[0] at row w[8:1], so each bank
 is read in alternate cycles and the other cycle writes zero to the entry just read.
 
 The stream and crossbar use credits. The top holds one credit for each entry of the lane's
 input queue and forwards a beat only with a credit. The lane returns a credit when it takes a
-beat from its queue, except that it withholds the credit for the last sample of a block until
-its transform engine will be free when that sample arrives. The top raises ``sym_ready[l]``
+beat from its queue. A credit returned when the lane takes beat b admits beat b + 16, so the
+lane stops returning credits while the block it is writing will be transformed, has at most
+19 samples still to come, and a transform is running or waiting. It resumes when the engine
+is idle. The last sample of such a block therefore passes the top's port only when the engine
+will be free for it. Blocks of 12 samples are shorter than the queue and are not held. The top raises ``sym_ready[l]``
 only while it holds a credit for lane l. The lane likewise holds one credit for each entry of
-its queue in the crossbar.
+its queue in the crossbar. Both credit counts are zero after a core reset. The lane returns
+its 16 stream credits as pulses once its grid is cleared, and the top returns the 10
+crossbar credits as pulses after the reset.
+
+A lane holds one symbol grant at a time. The top sends the next grant only after the lane's
+``ctl_eos`` for the previous symbol has arrived. ``grid_valid`` is high when every lane's
+``rdo_valid`` is high.

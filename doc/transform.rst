@@ -387,7 +387,7 @@ W = 16384, which returns y exactly.
 6.5 Stage shift
 ---------------
 
-The stage shift s is chosen from the peak P, the largest |I| or |Q| of the stage input (the
+The stage shift s is chosen from the peak P, the largest magnitude of I or Q of the stage input (the
 input block for the first stage), and from the radix and the presence of twiddles. It is 0
 when P = 0. Otherwise it is the smallest s from -13 to 3 for which
 
@@ -416,7 +416,7 @@ Bound. If s >= 0 the inputs are not shifted and P < (T + 1) 2^s. If s < 0 the sh
 have a peak P 2^L <= T, so the left shift never wraps. In both cases the exact butterfly
 output divided by 2^max(s, 0) has every component, or with twiddles its magnitude, below
 G (T + 1) <= 32763. The constant-product roundings add at most 3/8 to a component of V / 4
-and the output shift adds at most 1/2, so |y| <= 32763 without twiddles. With twiddles the
+and the output shift adds at most 1/2, so the magnitude of y is at most 32763 without twiddles. With twiddles the
 magnitude of y stays below 32763.4 + 0.53 + 0.71 = 32764.7, the twiddle magnitude is at most
 1 + 2^-14 and the product rounding adds 1/2, so every component is at most 32766. The largest
 value found over every corner input (each component at +P or -P), at the largest P of every

@@ -1,0 +1,147 @@
+.. ----------------------------------------------------------------------------
+.. design_review.rst : findings of the design reviews and their cover
+.. ----------------------------------------------------------------------------
+
+==========================
+Quiltra-DFTP Design Review
+==========================
+
+1. Review of the Plan
+=====================
+
+The plan was reviewed against the requirements before design work, by working concrete
+cases through it: area and pin counts against the floorplan, timing budgets across boundaries
+and corners, the clock and power plans, and the design's own hazards. Every finding was shown
+with a failing case, and the plan was corrected for each. The findings are listed below with
+their fixes and the test or run that covers them.
+
++-----+----------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| No. | Failing case                                 | Severity | Fix                                          | Covered by                     |
++=====+==============================================+==========+==============================================+================================+
+| 1   | A lane with 960-point and 900-point users    | High     | Regions are folded at N_b/8, so a base takes | model/run_checks.py (every     |
+|     | needs 240 + 225 = 465 words of               |          | floor(N_b/8) + 1 words and the two families  | folded twiddle address, 30     |
+|     | quarter-period twiddle regions against the   |          | take 121 + 113 = 234. The rule that a lane's | sizes), bench run +test=sizes  |
+|     | 256 words of a table.                        |          | regions fit 256 words is specified, and the  |                                |
+|     |                                              |          | host assigns users to lanes by it.           |                                |
++-----+----------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| 2   | The buffer holds the result in               | High     | The mapper reads in ascending output index.  | bench run +test=contention     |
+|     | digit-reversed order, so a mapper reading in |          |                                              |                                |
+|     | storage order sends 60 words in a row to one |          |                                              |                                |
+|     | destination. Four aligned comb-1 960-point   |          |                                              |                                |
+|     | users take 3,796 cycles to scatter instead   |          |                                              |                                |
+|     | of 964.                                      |          |                                              |                                |
++-----+----------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| 3   | After power-up or a core reset the first     | High     | After every core reset each lane writes zero | Four-state reset simulation    |
+|     | symbol of each grid buffer returns stale     |          | to all rows of its grid banks, and sym_ready | (planned), bench run           |
+|     | contents, or X in four-state simulation, on  |          | and grid_avail stay low until it has         | +test=core_reset               |
+|     | every unused subcarrier.                     |          | finished.                                    |                                |
++-----+----------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| 4   | A descriptor spans two register writes about | High     | One staging descriptor per lane and a commit | bench run +test=commit         |
+|     | 100 cycles apart. A 12-point block whose     |          | write that copies it into descriptor d in    |                                |
+|     | header falls between them takes the new      |          | one cycle.                                   |                                |
+|     | start with the old size or comb and          |          |                                              |                                |
+|     | overwrites another user.                     |          |                                              |                                |
++-----+----------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| 5   | With symbol n complete and unread, an empty  | High     | The grid control keeps the state of each     | bench run +test=buffers        |
+|     | symbol n+1 completes at once and the lanes   |          | buffer, grants only a free buffer and        |                                |
+|     | map symbol n+2 over the unread entries. A    |          | ignores a request while grid_avail is low.   |                                |
+|     | request with no complete symbol reads and    |          |                                              |                                |
+|     | zeroes the buffer being filled.              |          |                                              |                                |
++-----+----------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| 6   | Descriptors behind a clock gate never see    | High     | The clock-gate wrapper ORs the synchronized  | Four-state reset simulation    |
+|     | the synchronous core reset, because the bus  |          | reset into its enable.                       | (planned), bench run           |
+|     | is idle and the gate stays closed.           |          |                                              | +test=core_reset               |
++-----+----------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| 7   | A read in the lane register bus when rst_n   | Medium   | The core reset clears the core half and the  | bench run +test=core_reset     |
+|     | falls never returns, so reg_ack never rises. |          | bus. The register half holds reg_ack low     |                                |
+|     | If the core half is cleared and reissues the |          | during the reset, then completes the access  |                                |
+|     | request instead, an auto-increment twiddle   |          | without performing it, never reissues it and |                                |
+|     | write is repeated.                           |          | sets PORT_STATUS.ABORTED.                    |                                |
++-----+----------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| 8   | At 80 streams a grid is due every 548.6      | High     | The 80-stream figure is the readout rate,    | doc/tables/fill_limits.py      |
+|     | cycles. One comb-1 960-point user per lane   |          | which the design meets whenever a symbol is  | --check-rule, bench run        |
+|     | cannot be mapped in that time, and fully     |          | complete. The fill side is bounded by one    | +test=workload (figures        |
+|     | occupied lanes supply fewer samples per      |          | crossbar word and one engine per lane, both  | grid_sc_per_kcycle and         |
+|     | cycle than 80 full grids need.               |          | fixed by the requirements, and the           | full_load_sc_per_kcycle)       |
+|     |                                              |          | specification states the mixes that fill a   |                                |
+|     |                                              |          | grid in the 80-stream period.                |                                |
++-----+----------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| 9   | The top's stream pipeline buffers samples of | High     | The stream runs on credits from the top's    | Latency simulation with        |
+|     | the next block while the engine is busy, so  |          | port register to the lane. The lane stops    | back-to-back 960-point blocks, |
+|     | a 960-point block completes 1,583 to 1,743   |          | returning credits near the end of a block    | measured from the top's port   |
+|     | cycles after its last sample at the top's    |          | while its engine is busy, so the block's     | (planned), model/run_checks.py |
+|     | port.                                        |          | last sample passes the top's port only when  |                                |
+|     |                                              |          | the engine will be free for it.              |                                |
++-----+----------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| 10  | The radix-3 stage of a 960-point transform   | High     | Every exponent is reduced modulo N/4 with a  | model/run_checks.py, bench run |
+|     | needs twiddle word 256 of a 240-word region, |          | quarter turn, then folded, so every address  | +test=sizes                    |
+|     | and the 8-bit address wraps to word 0. 23 of |          | stays within the floor(N_b/8) + 1 words of   |                                |
+|     | the 30 sizes read past N/4.                  |          | the region (the plan's fix of reading word   |                                |
+|     |                                              |          | a/2 was replaced by this reduction).         |                                |
++-----+----------------------------------------------+----------+----------------------------------------------+--------------------------------+
+
+2. Second Review of the Plan
+============================
+
+A second review of the corrected plan found the six cases below. The last row is a later
+change of the architecture, which gets the same review as the plan.
+
++-----+------------------------------------------+----------+----------------------------------------+----------------------------+----------------+
+| No. | Failing case                             | Severity | Fix                                    | Covered by                 | Status         |
++=====+==========================================+==========+========================================+============================+================+
+| 1   | The published fill limit of 575 samples  | High     | The Grid Fill section of the           | doc/tables/fill_limits.py  | Fixed in the   |
+|     | per lane and grid cannot be sustained.   |          | Quiltra-DFTP Block Specification       | --check-rule, bench run    | specification, |
+|     | One 960-point user maps 960 samples      |          | derives the block period from the      | +test=workload             | run passes on  |
+|     | every 1,653.5 cycles, 318 per grid       |          | buffer rotation, the limit of every    |                            | RTL            |
+|     | period, and the block periods of a mix   |          | size and a rule for mixes.             |                            |                |
+|     | do not add (a 240-point and a 12-point   |          |                                        |                            |                |
+|     | user need 828 cycles per symbol).        |          |                                        |                            |                |
++-----+------------------------------------------+----------+----------------------------------------+----------------------------+----------------+
+| 2   | A host twiddle write arrives while the   | High     | The store waits while the engine reads | bench run +test=registers  | Fixed, run     |
+|     | transform engine reads the same          |          | the tables (twiddle_busy), and reg_ack |                            | passes on RTL  |
+|     | single-port table. The engine reads a    |          | rises only after the store.            |                            |                |
+|     | wrong word or the write is lost.         |          |                                        |                            |                |
++-----+------------------------------------------+----------+----------------------------------------+----------------------------+----------------+
+| 3   | The length of a block is given both by   | Medium   | sym_last alone ends a block. A count   | bench run +test=errors     | Fixed, run     |
+|     | the descriptor's size and by sym_last.   |          | other than N discards the block, keeps |                            | passes on RTL  |
+|     | When they disagree the lane either takes |          | its eos bit and sets BLOCK_ERROR.      |                            |                |
+|     | the remaining samples as a header or     |          |                                        |                            |                |
+|     | waits for samples of the next block, and |          |                                        |                            |                |
+|     | the stream loses step.                   |          |                                        |                            |                |
++-----+------------------------------------------+----------+----------------------------------------+----------------------------+----------------+
+| 4   | After a core reset in mid-traffic one    | High     | The source drops the unfinished symbol | bench run +test=core_reset | Fixed, run     |
+|     | stream resumes with the rest of its old  |          | on all lanes and restarts each stream  |                            | passes on RTL  |
+|     | symbol while another starts a new one.   |          | with the header of a new symbol. The   |                            |                |
+|     | The lanes close their symbols one apart, |          | first beat that a lane takes after a   |                            |                |
+|     | and every later grid mixes two symbols.  |          | core reset is a header.                |                            |                |
++-----+------------------------------------------+----------+----------------------------------------+----------------------------+----------------+
+| 5   | A core reset shorter than the            | Medium   | A core-side flag, set by the core      | bench run +test=core_reset | Fixed, run     |
+|     | synchronizer's resolution clears the     |          | reset, blocks requests until the       | (4-cycle resets)           | passes on RTL  |
+|     | core half, which then sees the request   |          | register half has acknowledged the     |                            |                |
+|     | still high and performs the access,      |          | aborted access and the request is seen |                            |                |
+|     | while the register half reports it as    |          | low.                                   |                            |                |
+|     | dropped.                                 |          |                                        |                            |                |
++-----+------------------------------------------+----------+----------------------------------------+----------------------------+----------------+
+| 6   | After a register-port reset during an    | Medium   | The host drops reg_req while rst_reg_n | bench run                  | Fixed, run     |
+|     | access the core half cannot tell a       |          | is low, and the port forwards a new    | +test=register_reset       | passes on RTL  |
+|     | request held across the reset from a new |          | request only once the core half is     |                            |                |
+|     | one, and may perform the access twice.   |          | idle.                                  |                            |                |
++-----+------------------------------------------+----------+----------------------------------------+----------------------------+----------------+
+| 7   | Architecture change: four complex        | Not      | To be reviewed like the plan, with     | model/run_checks.py (bank  | Review not yet |
+|     | multipliers instead of three, radix 4 as | rated    | concrete cases of area, timing and     | map and twiddles, 30       | done           |
+|     | the last stage, and words of two         |          | hazards worked through the changed     | sizes), bench run          |                |
+|     | consecutive samples. With radix 4 last,  |          | engine.                                | +test=sizes                |                |
+|     | every radix-5 stage carries twiddles and |          |                                        |                            |                |
+|     | would run slower with three multipliers. |          |                                        |                            |                |
+|     | Radix 4 is always a factor of the sizes, |          |                                        |                            |                |
+|     | and with it last the two samples of a    |          |                                        |                            |                |
+|     | word belong to one butterfly or to two   |          |                                        |                            |                |
+|     | sibling butterflies, so words are read   |          |                                        |                            |                |
+|     | and written whole on SRAMs without a     |          |                                        |                            |                |
+|     | write mask.                              |          |                                        |                            |                |
++-----+------------------------------------------+----------+----------------------------------------+----------------------------+----------------+
+
+Bench runs are those of the Quiltra-DFTP Verification Plan (section 4), and their results on
+the RTL are given in its section 6. The model checks run with ``model/run_checks.py`` and the
+fill-limit rule with ``doc/tables/fill_limits.py --check-rule``. The four-state reset simulation
+and the 960-point latency simulation with internal probes have not been run yet.

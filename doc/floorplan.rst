@@ -1,0 +1,333 @@
+.. ----------------------------------------------------------------------------
+.. floorplan.rst : lane partition floorplan and port budgets
+.. ----------------------------------------------------------------------------
+
+===============================
+Quiltra-DFTP Lane Floorplan
+===============================
+
+1. Lane Floorplan
+=================
+
+The lane ``dftp_lane`` is a rectangle placed eight times in the top. Its data path runs from
+the symbol input on the west edge through the data banks and the processing element to the
+crossbar on the north edge, and from the crossbar sink through the grid banks to the readout
+on the east edge. The floorplan follows that flow. The two columns of data banks face the
+processing element between them, the twiddle tables sit at the south end of the processing
+element, and the grid banks fill the north-east corner between the crossbar sink pins and the
+readout pins.
+
+1.1 Outline
+-----------
+
+The outline is sized from the first complete synthesized netlist at 54% utilization of cells and macros. Every
+flop counts at the area of its scan twin (``DFFHQNx1`` at 0.292 um2 becomes ``SDFHx1`` at
+0.365 um2), because the swap comes after the floorplan. The figures of the current netlist are
+listed below.
+
+=========================================  ==========
+Item                                       Area (um2)
+=========================================  ==========
+Cells from synthesis (61,453 cells)        8,275
+Scan twins of 9,310 flops, 0.073 each      679
+Cells                                      8,954
+Macros (8 + 2 + 4)                         5,698
+Cells and macros                           14,652
+Core at 54% utilization                    27,134
+=========================================  ==========
+
+The core is then shaped at an aspect ratio of 1.14, the ratio of one lane's slot in the top
+(section 5.1 of the Quiltra-DFTP Block Specification), and rounded up to whole rows of 0.27 um
+and sites of 0.054 um. A margin of 2.16 um on every side holds the pins. The resulting outline
+is listed below.
+
+======  ==========  ==========
+Item    Width (um)  Height (um)
+======  ==========  ==========
+Core    175.716     154.440
+Die     180.036     158.760
+======  ==========  ==========
+
+The netlist holds 2.3 times the cells of the plan's estimate, so the outline is larger than the
+151.8 x 133.9 um of the first estimate. The outline is held in floorplan.tcl, so that the top
+can build on it while the RTL settles. Every run prints the utilization that the held outline
+gives and the outline that 54% would give for the netlist at hand, and the outline is derived
+again at RTL freeze. The current netlist (60,782 cells, 9,314 flops) fills the held outline to
+53.7%.
+
+1.2 Macros
+----------
+
+SRAM pins lie on M4 along the left edge of each macro, so a macro is placed in R0 (pins to the
+west) or MY (pins to the east) only. The placement is listed below, with the lower-left corner
+of each macro in die coordinates for the current outline.
+
+===============================  =====================  ======  ========  ===================
+Macros                           Master                 Orient  x (um)    y (um)
+===============================  =====================  ======  ========  ===================
+Buffer 0, banks 0 to 3           ``fakeram7_128x64``    MY      2.160     66.960 to 2.160
+Buffer 1, banks 0 to 3           ``fakeram7_128x64``    R0      109.716   66.960 to 2.160
+Twiddle table A                  ``fakeram_256x64``     MY      42.578    2.160
+Twiddle table B                  ``fakeram_256x64``     R0      69.298    2.160
+Grid banks 0 to 3                ``fakeram7_256x32``    R0      126.436   114.624
+===============================  =====================  ======  ========  ===================
+
+The data banks of a buffer run from bank 0 at the north to bank 3 at the south, and the grid
+banks from bank 0 at the west to bank 3 at the east, 14.36 um apart.
+
+Each data column is a stack of four abutted banks, 86.4 um tall, flush with the south edge of
+the core. The west column is flush with the west edge and the east column stands directly west
+of the grid banks, so that the processing element has a channel of 90.8 um between the pins of
+the two columns. Buffer 0 lies in the west column and buffer 1 in the east column, because the
+input writer fills one buffer while the engine works on the other. The twiddle tables stand
+side by side at the south end of the channel with their pins facing each other across a 10 um
+gap, which holds the twiddle registers. The grid banks stand in a row with 6 um gaps, flush
+with the north and east edges of the core, and their pins face west towards the crossbar sink
+logic. The readout pins on the east edge are reached over the grid banks on M5 and M6.
+
+The script finds every macro by its master and sorts the instances by name, so buffer, bank and
+table numbers set their places. The lane routes on M2 to M6 and uses no layer above M6.
+
+1.3 Pins
+--------
+
+Signal pins are on M4 on the west and east edges and on M5 on the north edge. The pin groups
+are listed below, with their spans as fractions of the edge from its south or west end.
+
+==================================================  ======  ===========
+Pins                                                Edge    Span
+==================================================  ======  ===========
+``sym_valid``, ``sym_last``, ``sym_data``,          West    0.68-0.97
+``sym_credit``
+``rdo_start``, ``rdo_buffer``, ``rdo_valid``,       East    0.68-0.97
+``rdo_data``, ``rdo_done``
+``cfg_*``                                           North   0.03-0.30
+``ctl_*``, ``clk``, ``rst_n``, ``scan_*``           North   0.30-0.45
+``xbar_tx_*``                                       North   0.45-0.66
+``xbar_rx_*``                                       North   0.66-0.97
+==================================================  ======  ===========
+
+The symbol and readout pins sit near the north corners, which face the spine in both rows of
+the top. The supply pins are the M6 straps of the power grid.
+
+1.4 Halos, keep-outs and taps
+-----------------------------
+
+Standard-cell rows stop 2 um short of every macro, which is the macros' halo. The gaps between
+the grid banks are placement keep-outs, because they are the only way into the banks' pins,
+and the row pieces under 4 um that the halos leave there are removed, since no strap reaches
+them. Taps (``TAPCELL_ASAP7_75t_L``) stand every 25 um along each row and at both ends of
+every row piece.
+
+1.5 Power grid
+--------------
+
+The grid is listed below. The SRAM supply pins are found by their LEF use, and the lane's M5
+straps cross every SRAM and drop onto its M4 supply rails.
+
+=====  =====================  ===========  ==========  =====================
+Layer  Use                    Width (um)   Pitch (um)  Direction
+=====  =====================  ===========  ==========  =====================
+M1     Row rails              0.018        0.54        Horizontal
+M2     Row rails              0.018        0.54        Horizontal
+M5     Straps, also over the  0.120        5.4         Vertical
+       SRAMs
+M6     Straps and lane        0.288        5.4         Horizontal
+       supply pins
+=====  =====================  ===========  ==========  =====================
+
+The top reaches the lane's M6 pins from its M7 straps.
+
+1.6 Scan
+--------
+
+After the floorplan every ``DFFHQN`` flop is replaced by the ``SDFH`` flop of the same drive
+and threshold, with its SE pin on ``scan_en``. Until the chains are stitched by location after
+global placement, each SI pin has a tie cell of its own, so no net spans the lane for a
+placeholder. The enable is constant under case analysis in both modes, so placement
+repair lifts the case while it buffers the scan enable tree. The clock gates are
+``ICGx1_ASAP7_75t_R`` instances of the RTL, with SE on ``scan_en``.
+
+1.7 Utilization at placement
+----------------------------
+
+The check of the placed lane measures cells, taps and macros over the core. It allows the
+figure to lie between 52% and 60%. The outline is derived at 54%, and placement adds the
+repair buffers (the scan enable tree among them), the per-flop SI ties, which the stitching
+removes, and the taps. On the current netlist these take the figure from 53.7% to 56.9%. A
+figure below 52% means that the outline is larger than the netlist needs.
+
+2. Lane Port Budgets
+====================
+
+Every lane port is registered inside the lane, and every top endpoint of a lane port is a top
+register, so each path across the lane edge is one register-to-register path. Its 813.8 ps,
+less the 25 ps setup uncertainty, are split between the top's part (its register, its wire
+through the spine and the channel) and the lane's part (the lane's port register and its wire
+to the pin). Port budgets count from the mean clock arrival at the lane's registers, and the top
+balances its port registers to that arrival.
+
+The top's part is the longer, because its register may sit up to 300 um from the lane pin (a
+register every 250 to 300 um in the spine) and its clock may be up to 30 ps from the lane's
+mean. The lane keeps its port registers within about 40 um of their pins. The estimates at SS
+0.63 V 100 C with 5% derate and the budgets are listed below.
+
+==============================================  ==========  ==========
+Part                                            Lane (ps)   Top (ps)
+==============================================  ==========  ==========
+Register clock to output (LVT flop, 5 fF)       74          74
+Wire and repeaters, 40 um and 300 um            40          135
+Port buffer                                     25          25
+Setup of the capturing register                 30          30
+Clock offset from the lane's mean arrival       --          30
+Estimate                                        169         294
+Budget                                          300         489
+==============================================  ==========  ==========
+
+The budgets add up to 789 ps, so each side keeps more than 100 ps over its estimate. The lane's
+margin also covers the hold buffers that the SRAM inputs behind the port registers need. The
+SDC therefore sets an input delay of 489 ps on every lane input and an output delay of 489 ps on
+every lane output, against the mean arrival, in both directions alike.
+
+For hold, a lane input can change no earlier than the top register's clock to output at FF,
+about 33 ps, so the minimum input delay is 30 ps. The minimum output delay is 0, because the
+top's wire covers the hold time of its register. The lane's reset ``rst_n`` comes from a top
+register and takes the same budgets as any other input.
+
+At placement the lane uses at most 187 ps of its 300 ps on an output (``ctl_ready``) and 109 ps
+on an input (``rdo_start``).
+
+The shift mode runs at 10 ns and gives the top the same share, 6.0 ns, on every port.
+
+Every input is driven by a ``BUFx4_ASAP7_75t_R``, the top's repeater, and every output drives
+5 fF, a repeater input and about 20 um of wire. The abstract views are written without the
+driving cell, because the timing model would add its delay to every arc.
+
+3. Top Floorplan
+================
+
+The top ``dftp_top`` holds the eight lanes in two rows of four. Lanes 0 to 3 form the lower
+row in R0 and lanes 4 to 7 the upper row in MX, west to east, so that both rows face the
+horizontal spine with their north edges. The spine holds the crossbar, the top's registers
+at the lane ports, the stream pipeline, the readout return path, the grid control and the
+register bus. The symbol streams enter on the west edge and the grid leaves on the east edge,
+each through a strip of port registers along its edge. The register port, the clocks, the
+resets and the scan ports enter on the south edge through the channels between the lower
+lanes.
+
+3.1 Outline
+-----------
+
+The outline is derived from the lane outline at every run, so it follows the lane until the
+lane outline is fixed. The parts of the die are listed below for the current lane outline of
+180.036 x 158.760 um.
+
+==========  ============================================  ==========
+Direction   Parts (um)                                    Size (um)
+==========  ============================================  ==========
+Width       10.0 + 4 x 180.036 + 3 x 11.5 + 10.0          774.684
+Height      1.08 + 2 x 158.760 + 48.0 + 1.08              367.740
+==========  ============================================  ==========
+
+The width is rounded up to whole sites of 0.054 um and the height between the core margins to
+whole rows of 0.27 um. The die is 2.11 times as wide as it is tall. The core stands 1.08 um
+(four rows) inside the die on every side, because cell rails on the die edge lose their vias
+to the straps.
+
+3.2 Lane placement
+------------------
+
+Each lane is placed by its instance name at the position that the outline gives, and the
+placer then snaps it so that its pins lie on the routing tracks of the top. The snap moves a
+lane by up to one track pitch, so the channels are drawn 11.5 um wide and the lanes are set
+0.064 um inside the core. The floorplan stage stops if a lane leaves the core or a channel
+exceeds 12 um. The figures of the current run are listed below.
+
+========================  ===================================
+Item                      Size (um)
+========================  ===================================
+Channels, west to east    11.484, 11.484, 11.532
+West strip                10.032 (8.952 of rows)
+East strip                10.008 (8.928 of rows)
+Spine                     47.928
+========================  ===================================
+
+Rows stop 1 um short of every lane. The spine is sized by its wires rather than its cells. Its
+middle carries the crossbar ports of four lanes, four stream inputs and four readout returns,
+and the horizontal layers M4 and M6 offer about 1,000 and 750 tracks across it. The channels
+carry the lanes' west and east pins, which sit near the spine corners, and the south ports
+on their way to the spine.
+
+3.3 Pins
+--------
+
+The ports are placed by interface, on M4 and M6 on the west and east edges and on M5 and M7 on
+the south edge, at least two tracks apart. The groups are listed below.
+
+============================================  ======  ============================================
+Ports                                         Edge    Place
+============================================  ======  ============================================
+``sym_*`` bits of stream l                    West    Slot l of eight equal slots, stream 0 at
+                                                      the south end
+``grid_data`` bits of lane l                  East    Slot l, lanes 0 to 3 below the spine and 4
+                                                      to 7 above it
+``ifft_req``, ``grid_avail``, ``grid_valid``  East    Level with the middle of the spine
+``reg_*``, ``reg_clk``, ``rst_reg_n``         South   West channel
+``clk``, ``rst_n``                            South   Middle channel
+``scan_*``                                    South   East channel
+============================================  ======  ============================================
+
+3.4 Port registers
+------------------
+
+The port registers are held by placement groups in the strip level with their pins, because
+the placer otherwise draws them into the spine after their fan-in and leaves the port wire
+to take the whole budget. Each group is as tall as its pins plus 2 um above and below, and
+as wide as the strip. The groups are listed below.
+
+=================================  ======  ===================================================
+Group                              Strip   Members
+=================================  ======  ===================================================
+``west_strip_0`` to ``_7``         West    ``port_*``, ``ready_q`` and ``credit_count_q`` of
+                                           the stream and the driver of ``sym_ready``, 41 cells
+``east_strip_0`` to ``_7``         East    ``grid_data_q`` bits of the lane and their output
+                                           inverters, 64 cells each
+``east_strip_control``             East    ``grid_valid_q``, ``grid_avail_q`` and the
+                                           output drivers of ``grid_avail`` and
+                                           ``grid_valid``
+=================================  ======  ===================================================
+
+A cell that drives an output port through a single inverter or buffer brings that cell into
+its group, so that the port wire stays inside the strip when the flop has other loads. The
+credit return registers are left free, because they carry a pulse from a lane to the strip
+and a fixed place at the edge would stretch the first hop from the lane instead.
+
+3.5 Power grid
+--------------
+
+The top's cells take power from rails and straps that stop at the lanes, whose M1 to M6
+belong to the partition. M7 to M9 run over the whole die, and the M7 straps cross the lanes'
+M6 supply pins and connect to them. The grid is listed below.
+
+=====  ===============================  ==========  ==========  ==========
+Layer  Use                              Width (um)  Pitch (um)  Direction
+=====  ===============================  ==========  ==========  ==========
+M1-M2  Row rails                        0.018       0.54        Horizontal
+M5     Straps outside the lanes         0.120       5.4         Vertical
+M6     Straps outside the lanes         0.288       5.4         Horizontal
+M7     Straps, joined to the lane pins  0.544       10.8        Vertical
+M8     Straps                           1.600       20.0        Horizontal
+M9     Straps and supply pins           1.600       20.0        Vertical
+=====  ===============================  ==========  ==========  ==========
+
+The pitch is that of one net, and VDD and VSS alternate at half of it. The vias between M6 and
+M7 are drawn with a cut pitch of 0.078 um and those between M8 and M9 with 0.114 um, because
+the default via arrays break the spacing rules of the DRC deck. The M7 straps take 10% of the
+M7 tracks over the lanes, which leaves M7 free for the vertical wires of the top.
+
+3.6 Scan
+--------
+
+After the power grid every ``DFFHQN`` flop of the top is replaced by the ``SDFH`` flop of the
+same drive and threshold, with its SE pin on ``scan_en``. The chains through the top and the
+lanes are stitched after placement, and until then each SI pin takes its own flop's output.

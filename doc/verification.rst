@@ -1,0 +1,172 @@
+.. ----------------------------------------------------------------------------
+.. verification.rst : top-level testbench of Quiltra-DFTP
+.. ----------------------------------------------------------------------------
+
+===================================
+Quiltra-DFTP Verification Plan
+===================================
+
+1. Testbench
+============
+
+The top-level testbench ``tb/dftp_top_tb.sv`` drives ``dftp_top`` only through its ports and
+checks it against the Quiltra-DFTP Interface Specification. It is written from that
+specification and the reference model, not from the RTL. Each run is selected by a plusarg,
+starts from a core and register port reset, and ends with ``BENCH PASS`` or stops at the first
+``BENCH FAIL`` line.
+
+The bench contains the parts below.
+
+=====================  ==========================================================================
+Part                   Function
+=====================  ==========================================================================
+Clocks                 ``clk`` from ``+period_ns``, ``reg_clk`` from ``+reg_period_ns`` (10 ns)
+Resets                 Both resets driven asynchronously, on falling clock edges
+Register host          Four-phase accesses on falling ``reg_clk`` edges, served from a queue
+Stream sources         One per lane: headers, samples, ``eos``, empty headers, random valid gaps
+IFFT model             Requests grids by a per-run policy and collects all 512 words
+Grid checker           Builds the expected 4,096-subcarrier grid and compares every word
+Monitors               Reset behaviour of the outputs, register port rules, readout timing
+Watchdog               Stops a run after 400 us of simulated time and on every stalled wait
+=====================  ==========================================================================
+
+The expected grid of a symbol holds, for every block the symbol carries, the model's output k
+at subcarrier (start + hop x slot_odd + comb x k) mod 4,096, computed from the bench's own copy
+of the committed descriptor, and zero everywhere else. Discarded blocks add nothing.
+
+2. Vectors
+==========
+
+``tests/cases/gen_cases.py`` imports ``model/dftp_model.py`` and writes the files below. Each
+starts with a line naming its generator. They are regenerated with
+``python3 tests/cases/gen_cases.py`` whenever the model changes.
+
+=======================  =============================================================================
+File                     Contents
+=======================  =============================================================================
+``dftp_sizes.vec``       All 30 sizes on per-lane twiddle regions, full-scale and other stimulus
+``dftp_mapping.vec``     64 descriptors over all comb codes, hops and starts near the wrap
+``dftp_contention.vec``  240-point users on all lanes with aligned starts, comb 1, 2 and 4
+``dftp_workload.vec``    Sustained mix and full-occupancy mix
+``dftp_blocks.vec``      Block library of the scripted runs (240, 48 and 12 points)
+=======================  =============================================================================
+
+A file holds twiddle regions (``region``), descriptors (``desc``), blocks with input samples and
+expected outputs in natural order and the block exponent (``block``), and the symbols of a plan
+(``symbol``, ``use``, ``close``, ``end``, ``phase``).
+
+3. Checks in every run
+======================
+
+The following checks are active in every run once the power-up reset has acted.
+
+=============================================  ===================================================
+Check                                          Limit
+=============================================  ===================================================
+Every grid word of every readout               Equal to the expected grid, zero where unmapped
+First grid word after an accepted request      At most 11 cycles
+Readout words                                  512 in consecutive cycles, no word outside
+``grid_avail`` during a readout                Low, including the cycle of the last word
+``grid_avail`` with no symbol closed           Low (every lane's ``eos`` header not yet taken)
+``sym_ready``, ``grid_avail``, ``grid_valid``  Low from 5 cycles after ``rst_n`` falls
+``sym_ready`` after a core reset               Low for at least 256 and at most 400 cycles
+``reg_rdata`` while ``reg_ack`` is low         Zero
+``reg_ack``                                    Rises only for a request, never while the core
+                                               or the register port is in reset
+Every register read                            Equal to the expected value, all 32 bits
+Status after the traffic has drained           LANE_STATUS, BLOCK_COUNT, EXPONENT of every used
+                                               descriptor, SYMBOL_COUNT, READOUT_COUNT,
+                                               GRID_STATUS
+=============================================  ===================================================
+
+An idle buffer may read as free or as filling in GRID_STATUS, because the specification does not
+say when a granted buffer becomes filling.
+
+4. Runs
+=======
+
+The runs are listed below with their plusargs, what each checks, and the sections of the
+Interface Specification and the design review findings that they cover.
+
+==================================  =========================================================  ===========  ========
+Plusargs                            Checks                                                     Sections     Findings
+==================================  =========================================================  ===========  ========
+``+test=registers``                 Reset values, field masks, read-back of every register,    5, 6.1-6.4   2-2
+                                    lane windows and broadcast, unlisted addresses, RO and
+                                    W1C bits, TW_ADDR step and wrap, GRID_STATUS states,
+                                    ENGINE_BUSY, a twiddle store during a transform
+``+test=commit``                    22 symbols of 12-point blocks while every descriptor is    3.2, 6.3     4
+                                    recommitted: each block whole old or whole new, new after
+                                    an acknowledged commit
+``+test=errors``                    Short, long, empty-with-samples, zero-sample, disabled     3.2, 6.2     2-3
+                                    and unsupported-size blocks: discarded, ``eos`` kept,
+                                    BLOCK_ERROR set and cleared, next block mapped
+``+test=buffers``                   Request with nothing complete, empty and small symbols     3.3, 4, 9    5
+                                    ahead of slow requests, both buffers complete, requests
+                                    held through readouts
+``+test=core_reset``                Five core resets in mid-traffic (40, 4, 20, 120 and 4      7.1, 9       3, 6, 7,
+                                    cycles): reads and writes in flight, an access in the                   2-4, 2-5
+                                    first cycle after and one started during the reset,
+                                    cleared registers, tables kept, first grids clear
+``+test=register_reset``            Six register port resets into twiddle stores, an access    7.2, 9       2-6
+                                    in the first cycle after each, ABORTED cleared, traffic
+                                    unaffected
+``+test=sizes +reg_period_ns=2.5``  All 30 sizes, two stimuli each, 830 region words. Lane 0   3.4, 3.5,    1, 10
+                                    holds 960 and 900 with six divisors                        6.4
+``+test=mapping``                   Comb codes 0 to 3, hop with slot parity 0 and 1, wrap      3.4          --
+                                    at 4,095, all eight descriptors of every lane
+``+test=contention``                Eight lanes at aligned starts, comb 2 on four and comb 4   3.4, 9       2
+                                    on two destination lanes, fill time reported
+``+test=workload``                  16 back-to-back symbols of a mix within the fill rule,     4, 8         8, 2-1
+                                    then 6 at full occupancy
+==================================  =========================================================  ===========  ========
+
+Findings 2-1 to 2-6 are those of the second review. The sizes run uses a 2.5 ns ``reg_clk``
+to shorten its 1,700 register accesses and to run the port at a second clock ratio. All other
+runs use 10 ns.
+
+Where a core reset meets an access in flight, the specification allows three outcomes (aborted,
+performed after the reset, or completed before it). The bench accepts each, but only with a
+consistent ABORTED bit: a read that returns zero must have set ABORTED, and a write that
+ABORTED reports as dropped must not appear in the register afterwards.
+
+5. Figures
+==========
+
+The bench prints the figures below.
+
+============================  ==================  ===================================================
+Figure                        Run                 Definition
+============================  ==================  ===================================================
+``grid_sc_per_kcycle``        workload            4,096 x readouts x 1,000 / cycles, from the second
+                                                  request to the last word, minimum 7,467 (checked)
+``full_load_sc_per_kcycle``   workload            Same, every lane mapping 504 samples per symbol
+``readout_latency_cycles``    every run           Worst request to first word, maximum 11 (checked)
+============================  ==================  ===================================================
+
+6. Results on the RTL
+=====================
+
+The table below gives the results of every run on the RTL, simulated with Verilator 5.046
+(``--binary --timing``, one thread). The times are wall-clock seconds without compilation.
+
+==================================  ======  =========  =============================================
+Run                                 Result  Time (s)   Figures
+==================================  ======  =========  =============================================
+``+test=registers``                 pass    3.0        latency 10
+``+test=commit``                    pass    1.4        latency 10
+``+test=errors``                    pass    0.9        latency 10
+``+test=buffers``                   pass    0.6        latency 10
+``+test=core_reset``                pass    1.8        latency 10
+``+test=register_reset``            pass    0.8        latency 10
+``+test=sizes +reg_period_ns=2.5``  pass    11.0       latency 10
+``+test=mapping``                   pass    3.1        latency 10
+``+test=contention``                pass    2.5        latency 10
+``+test=workload``                  pass    3.5        7,846 and 3,833 subcarriers per 1,000 cycles,
+                                                       latency 10
+==================================  ======  =========  =============================================
+
+The ten runs take about 29 s together. The checks were seen to fail on bad inputs: one
+output word changed in a copy of ``dftp_mapping.vec`` stops the mapping run at that subcarrier,
+and a copy of the register port that never sets ABORTED stops the core reset run at the first
+aborted read. Gate-level runs, coverage and mutants have not been run yet.
