@@ -83,8 +83,7 @@ their fixes and the test or run that covers them.
 2. Second Review of the Plan
 ============================
 
-A second review of the corrected plan found the six cases below. The last row is a later
-change of the architecture, which gets the same review as the plan.
+A second review of the corrected plan found the six cases below.
 
 +-----+------------------------------------------+----------+----------------------------------------+----------------------------+----------------+
 | No. | Failing case                             | Severity | Fix                                    | Covered by                 | Status         |
@@ -127,21 +126,68 @@ change of the architecture, which gets the same review as the plan.
 |     | request held across the reset from a new |          | request only once the core half is     |                            |                |
 |     | one, and may perform the access twice.   |          | idle.                                  |                            |                |
 +-----+------------------------------------------+----------+----------------------------------------+----------------------------+----------------+
-| 7   | Architecture change: four complex        | Not      | To be reviewed like the plan, with     | model/run_checks.py (bank  | Review not yet |
-|     | multipliers instead of three, radix 4 as | rated    | concrete cases of area, timing and     | map and twiddles, 30       | done           |
-|     | the last stage, and words of two         |          | hazards worked through the changed     | sizes), bench run          |                |
-|     | consecutive samples. With radix 4 last,  |          | engine.                                | +test=sizes                |                |
-|     | every radix-5 stage carries twiddles and |          |                                        |                            |                |
-|     | would run slower with three multipliers. |          |                                        |                            |                |
-|     | Radix 4 is always a factor of the sizes, |          |                                        |                            |                |
-|     | and with it last the two samples of a    |          |                                        |                            |                |
-|     | word belong to one butterfly or to two   |          |                                        |                            |                |
-|     | sibling butterflies, so words are read   |          |                                        |                            |                |
-|     | and written whole on SRAMs without a     |          |                                        |                            |                |
-|     | write mask.                              |          |                                        |                            |                |
+
+3. Review of the Changed Engine
+===============================
+
+The transform engine was changed from the plan in four ways: two consecutive samples share a
+word, the last stage is always radix 4, sibling butterflies are processed in pairs with four
+complex multipliers instead of three, and twiddles are addressed by a reduction modulo N/4
+with quarter turns and folding. The interface gained a broadcast window and defined credit and
+grant protocols. The changed design was reviewed like the plan, from its specifications alone,
+and the seven findings below were shown with failing cases.
+
 +-----+------------------------------------------+----------+----------------------------------------+----------------------------+----------------+
+| No. | Failing case                             | Severity | Fix                                    | Covered by                 | Status         |
++=====+==========================================+==========+========================================+============================+================+
+| 1   | Credits carry no position, so holding    | High     | The lane stops returning credits while | tests/latency (back-to-back| Fixed, 1,405   |
+|     | back "the credit of the last sample"     |          | the block being written has at most 19 | 960-point blocks on one    | cycles         |
+|     | leaves 15 credits in flight and the last |          | samples to come and a transform runs   | and on eight lanes)        | measured       |
+|     | sample of the second of two back-to-back |          | or waits, and resumes when the engine  |                            |                |
+|     | 960-point blocks completes 1,826 cycles  |          | is idle.                               |                            |                |
+|     | after the top's port.                    |          |                                        |                            |                |
++-----+------------------------------------------+----------+----------------------------------------+----------------------------+----------------+
+| 2   | With the changed engine the slow sizes   | Medium   | The Grid Fill section is derived from  | doc/tables/fill_limits.py  | Fixed in the   |
+|     | set the fill limits: 648 points map      |          | the model's transform times and states | --check-rule, figure       | specification  |
+|     | 0.439 samples a cycle per lane, and at   |          | the full-occupancy rate of every size. | full_load_sc_per_kcycle    |                |
+|     | 80 streams a lane carries one block of   |          |                                        |                            |                |
+|     | at most 300 points per grid.             |          |                                        |                            |                |
++-----+------------------------------------------+----------+----------------------------------------+----------------------------+----------------+
+| 3   | A broadcast twiddle write aborted by a   | Medium   | The specification states that after    | Bench run with a core      | Specified, test|
+|     | core reset is stored in the idle lanes   |          | ABORTED the write may be stored in any | reset during a broadcast   | not yet written|
+|     | but not in a lane whose engine held the  |          | subset of lanes, and that a core reset | twiddle write (planned)    |                |
+|     | tables, and the state of TW_ADDR after   |          | clears TW_ADDR and TW_DATA_LO.         |                            |                |
+|     | the reset was not stated.                |          |                                        |                            |                |
++-----+------------------------------------------+----------+----------------------------------------+----------------------------+----------------+
+| 4   | Crossbar credits sent just after a core  | Low      | None needed: the top's own logic       | tests/unit/top (core reset | Held by the    |
+|     | reset could reach a lane still in reset  |          | leaves reset eight cycles after the    | in mid-traffic)            | design         |
+|     | and be lost.                             |          | lanes.                                 |                            |                |
++-----+------------------------------------------+----------+----------------------------------------+----------------------------+----------------+
+| 5   | A core reset during a readout was not    | Low      | The specification states that the      | Bench run with a core      | Specified, test|
+|     | specified, so the IFFT cannot tell a     |          | readout ends, grid_valid falls within  | reset in mid-readout       | not yet written|
+|     | symbol cut short.                        |          | five cycles and the symbol is lost.    | (planned)                  |                |
++-----+------------------------------------------+----------+----------------------------------------+----------------------------+----------------+
+| 6   | A stalled mapper could apply the final   | Low      | None needed: the lane copies the final | Bench run with a full grid | Held by the    |
+|     | shift of a later block.                  |          | shift into the buffer's context at the | and back-to-back 12-point  | design, test   |
+|     |                                          |          | end of each transform.                 | blocks (planned)           | not yet written|
++-----+------------------------------------------+----------+----------------------------------------+----------------------------+----------------+
+| 7   | Two statements of the transform          | Low      | Both sentences corrected.              | model/run_checks.py        | Fixed          |
+|     | specification were wrong (the pair of a  |          |                                        |                            |                |
+|     | leg, the last buffer address).           |          |                                        |                            |                |
++-----+------------------------------------------+----------+----------------------------------------+----------------------------+----------------+
+
+The review also worked the following cases through and found that they hold: the bank map and
+schedule of all 30 sizes, the stage boundaries, the transform times, the reuse of the group
+and output buffers, the twiddle addresses with folding, the block-floating-point bound, the
+credit loops (13 of 16 and 7 of 10 cycles), the absence of a deadlock between the credit hold,
+the grants and the crossbar, a broadcast against a single-lane access, and back-to-back
+readouts every 523 cycles.
+
+4. Notes
+========
 
 Bench runs are those of the Quiltra-DFTP Verification Plan (section 4), and their results on
 the RTL are given in its section 6. The model checks run with ``model/run_checks.py`` and the
 fill-limit rule with ``doc/tables/fill_limits.py --check-rule``. The four-state reset simulation
-and the 960-point latency simulation with internal probes have not been run yet.
+(``tests/reset_x``) and the latency simulation with internal probes (``tests/latency``) pass on
+the RTL of the first trial netlist.

@@ -55,13 +55,13 @@ module dftp_grid_ctl (
   logic            drained;
   logic            complete;
   logic            accept;
+  logic            accept_q;
   logic            release_buffer;
   logic            grid_avail_q;
   logic            running_q;
 
   logic [7:0]      grant_q;
   logic [7:0]      grant_buffer_q;
-  logic            rdo_start_q;
   logic            rdo_buffer_q;
   logic            rdo_bcast_q;
   logic            rdo_bcast_buffer_q;
@@ -147,7 +147,7 @@ module dftp_grid_ctl (
         state_q[complete_ptr_q] <= COMPLETE;
         complete_ptr_q          <= ~complete_ptr_q;
       end
-      if (accept) begin
+      if (accept_q) begin
         state_q[read_ptr_q] <= READING;
         read_ptr_q          <= ~read_ptr_q;
       end
@@ -227,17 +227,22 @@ module dftp_grid_ctl (
   // Readout request
   // ---------------------------------------------------------------------------
 
-  // grid_avail falls in the cycle after an accepted request, and rises again
-  // in the cycle after the last word of a readout.
+  // The request is taken into accept_q beside the east pins, and only
+  // grid_avail sees ifft_req directly, so that the port does not reach the
+  // buffer state across the die. grid_avail still falls in the cycle after
+  // an accepted request, and rises again after the last word of a readout.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      accept_q     <= 1'b0;
       grid_avail_q <= 1'b0;
       running_q    <= 1'b0;
     end else begin
+      accept_q     <= accept;
       grid_avail_q <= ~accept
+                    & ~accept_q
                     & (state_q[read_ptr_q] == COMPLETE)
                     & (~running_q | readout_last);
-      if (accept) begin
+      if (accept_q) begin
         running_q <= 1'b1;
       end else if (readout_last) begin
         running_q <= 1'b0;
@@ -254,14 +259,12 @@ module dftp_grid_ctl (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       grant_q          <= '0;
-      rdo_start_q      <= 1'b0;
       rdo_bcast_q      <= 1'b0;
       lane_grant_q     <= '0;
       lane_rdo_start_q <= '0;
     end else begin
       grant_q          <= lane_grant_now;
-      rdo_start_q      <= accept;
-      rdo_bcast_q      <= rdo_start_q;
+      rdo_bcast_q      <= accept_q;
       lane_grant_q     <= grant_q;
       lane_rdo_start_q <= {8{rdo_bcast_q}};
     end
@@ -292,7 +295,7 @@ module dftp_grid_ctl (
       if (complete) begin
         symbol_count_q <= symbol_count_q + 1'b1;
       end
-      if (accept) begin
+      if (accept_q) begin
         readout_count_q <= readout_count_q + 1'b1;
       end
     end
