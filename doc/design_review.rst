@@ -31,8 +31,8 @@ their fixes and the test or run that covers them.
 |     | users take 3,796 cycles to scatter instead   |          |                                              |                                |
 |     | of 964.                                      |          |                                              |                                |
 +-----+----------------------------------------------+----------+----------------------------------------------+--------------------------------+
-| 3   | After power-up or a core reset the first     | High     | After every core reset each lane writes zero | Four-state reset simulation    |
-|     | symbol of each grid buffer returns stale     |          | to all rows of its grid banks, and sym_ready | (planned), bench run           |
+| 3   | After power-up or a core reset the first     | High     | After every core reset each lane writes zero | tests/reset_x (four-state      |
+|     | symbol of each grid buffer returns stale     |          | to all rows of its grid banks, and sym_ready | reset simulation), bench run   |
 |     | contents, or X in four-state simulation, on  |          | and grid_avail stay low until it has         | +test=core_reset               |
 |     | every unused subcarrier.                     |          | finished.                                    |                                |
 +-----+----------------------------------------------+----------+----------------------------------------------+--------------------------------+
@@ -48,8 +48,8 @@ their fixes and the test or run that covers them.
 |     | request with no complete symbol reads and    |          |                                              |                                |
 |     | zeroes the buffer being filled.              |          |                                              |                                |
 +-----+----------------------------------------------+----------+----------------------------------------------+--------------------------------+
-| 6   | Descriptors behind a clock gate never see    | High     | The clock-gate wrapper ORs the synchronized  | Four-state reset simulation    |
-|     | the synchronous core reset, because the bus  |          | reset into its enable.                       | (planned), bench run           |
+| 6   | Descriptors behind a clock gate never see    | High     | The clock-gate wrapper ORs the synchronized  | tests/reset_x (four-state      |
+|     | the synchronous core reset, because the bus  |          | reset into its enable.                       | reset simulation), bench run   |
 |     | is idle and the gate stays closed.           |          |                                              | +test=core_reset               |
 +-----+----------------------------------------------+----------+----------------------------------------------+--------------------------------+
 | 7   | A read in the lane register bus when rst_n   | Medium   | The core reset clears the core half and the  | bench run +test=core_reset     |
@@ -66,10 +66,10 @@ their fixes and the test or run that covers them.
 |     |                                              |          | specification states the mixes that fill a   |                                |
 |     |                                              |          | grid in the 80-stream period.                |                                |
 +-----+----------------------------------------------+----------+----------------------------------------------+--------------------------------+
-| 9   | The top's stream pipeline buffers samples of | High     | The stream runs on credits from the top's    | Latency simulation with        |
+| 9   | The top's stream pipeline buffers samples of | High     | The stream runs on credits from the top's    | tests/latency with             |
 |     | the next block while the engine is busy, so  |          | port register to the lane. The lane stops    | back-to-back 960-point blocks, |
 |     | a 960-point block completes 1,583 to 1,743   |          | returning credits near the end of a block    | measured from the top's port   |
-|     | cycles after its last sample at the top's    |          | while its engine is busy, so the block's     | (planned), model/run_checks.py |
+|     | cycles after its last sample at the top's    |          | while its engine is busy, so the block's     | 1,405 cycles, model checks     |
 |     | port.                                        |          | last sample passes the top's port only when  |                                |
 |     |                                              |          | the engine will be free for it.              |                                |
 +-----+----------------------------------------------+----------+----------------------------------------------+--------------------------------+

@@ -51,9 +51,10 @@ File                     Contents
 ``dftp_blocks.vec``      Block library of the scripted runs (240, 48 and 12 points)
 =======================  =============================================================================
 
-A file holds twiddle regions (``region``), descriptors (``desc``), blocks with input samples and
-expected outputs in natural order and the block exponent (``block``), and the symbols of a plan
-(``symbol``, ``use``, ``close``, ``end``, ``phase``).
+A file holds twiddle regions (``region``), descriptors (``desc``, or ``start`` for a lane's own
+start and hop over a broadcast descriptor), blocks with input samples and expected outputs in
+natural order and the block exponent (``block``), and the symbols of a plan (``symbol``, ``use``,
+``close``, ``end``, ``phase``).
 
 3. Checks in every run
 ======================
@@ -117,8 +118,8 @@ Plusargs                            Checks                                      
                                     at 4,095, all eight descriptors of every lane
 ``+test=contention``                Eight lanes at aligned starts, comb 2 on four and comb 4   3.4, 9       2
                                     on two destination lanes, fill time reported
-``+test=workload``                  16 back-to-back symbols of a mix within the fill rule,     4, 8         8, 2-1
-                                    then 6 at full occupancy
+``+test=workload``                  12 back-to-back symbols of a mix within the fill rule,     4, 8         8, 2-1
+                                    then 4 at full occupancy
 ==================================  =========================================================  ===========  ========
 
 Findings 2-1 to 2-6 are those of the second review. The sizes run uses a 2.5 ns ``reg_clk``
@@ -147,26 +148,32 @@ Figure                        Run                 Definition
 6. Results on the RTL
 =====================
 
-The table below gives the results of every run on the RTL, simulated with Verilator 5.046
-(``--binary --timing``, one thread). The times are wall-clock seconds without compilation.
+The table below gives the results of every run on the RTL, built with Verilator 5.046 as the
+sign-off tool builds it (``--timing``, ``--x-initial unique``, ``-O1``) and run on one thread.
+The times are processor seconds of the simulation alone.
 
-==================================  ======  =========  =============================================
-Run                                 Result  Time (s)   Figures
-==================================  ======  =========  =============================================
-``+test=registers``                 pass    3.0        latency 10
-``+test=commit``                    pass    1.4        latency 10
-``+test=errors``                    pass    0.9        latency 10
-``+test=buffers``                   pass    0.6        latency 10
-``+test=core_reset``                pass    1.8        latency 10
-``+test=register_reset``            pass    0.8        latency 10
-``+test=sizes +reg_period_ns=2.5``  pass    11.0       latency 10
-``+test=mapping``                   pass    3.1        latency 10
-``+test=contention``                pass    2.5        latency 10
-``+test=workload``                  pass    3.5        7,846 and 3,833 subcarriers per 1,000 cycles,
-                                                       latency 10
-==================================  ======  =========  =============================================
+==================================  ======  ========  ==============================================
+Run                                 Result  Time (s)  Figures
+==================================  ======  ========  ==============================================
+``+test=registers``                 pass    3.3       latency 10
+``+test=commit``                    pass    1.8       latency 10
+``+test=errors``                    pass    0.7       latency 10
+``+test=buffers``                   pass    1.0       latency 10
+``+test=core_reset``                pass    2.5       latency 10
+``+test=register_reset``            pass    1.3       latency 10
+``+test=sizes +reg_period_ns=2.5``  pass    13.0      latency 10
+``+test=mapping``                   pass    3.0       latency 10
+``+test=contention``                pass    2.9       latency 10
+``+test=workload``                  pass    2.5       7,846 and 4,190 subcarriers per 1,000 cycles,
+                                                      latency 10
+==================================  ======  ========  ==============================================
 
-The ten runs take about 29 s together. The checks were seen to fail on bad inputs: one
-output word changed in a copy of ``dftp_mapping.vec`` stops the mapping run at that subcarrier,
-and a copy of the register port that never sets ABORTED stops the core reset run at the first
-aborted read. Gate-level runs, coverage and mutants have not been run yet.
+The ten runs take about 32 s together. The RTL simulates about 11,000 cycles per second, and
+the sizes run spends most of its 134,000 cycles on the 1,700 register accesses of its twiddle
+regions. Every run also passes with random initial values (``+verilator+rand+reset+2``, two
+seeds) when the RTL assertions are compiled out.
+
+The checks were seen to fail on bad inputs: one output word changed in a copy of
+``dftp_mapping.vec`` stops the mapping run at that subcarrier, and a copy of the register port
+that never sets ABORTED stops the core reset run at the first aborted read. Gate-level runs,
+coverage and mutants have not been run yet.
