@@ -153,9 +153,9 @@ and the seven findings below were shown with failing cases.
 |     | 80 streams a lane carries one block of   |          |                                        |                            |                |
 |     | at most 300 points per grid.             |          |                                        |                            |                |
 +-----+------------------------------------------+----------+----------------------------------------+----------------------------+----------------+
-| 3   | A broadcast twiddle write aborted by a   | Medium   | The specification states that after    | Bench run with a core      | Specified, test|
-|     | core reset is stored in the idle lanes   |          | ABORTED the write may be stored in any | reset during a broadcast   | not yet written|
-|     | but not in a lane whose engine held the  |          | subset of lanes, and that a core reset | twiddle write (planned)    |                |
+| 3   | A broadcast twiddle write aborted by a   | Medium   | The specification states that after    | bench run +test=registers  | Fixed, run     |
+|     | core reset is stored in the idle lanes   |          | ABORTED the write may be stored in any | (core reset during a       | passes         |
+|     | but not in a lane whose engine held the  |          | subset of lanes, and that a core reset | broadcast twiddle store)   |                |
 |     | tables, and the state of TW_ADDR after   |          | clears TW_ADDR and TW_DATA_LO.         |                            |                |
 |     | the reset was not stated.                |          |                                        |                            |                |
 +-----+------------------------------------------+----------+----------------------------------------+----------------------------+----------------+
@@ -163,13 +163,13 @@ and the seven findings below were shown with failing cases.
 |     | reset could reach a lane still in reset  |          | leaves reset eight cycles after the    | in mid-traffic)            | design         |
 |     | and be lost.                             |          | lanes.                                 |                            |                |
 +-----+------------------------------------------+----------+----------------------------------------+----------------------------+----------------+
-| 5   | A core reset during a readout was not    | Low      | The specification states that the      | Bench run with a core      | Specified, test|
-|     | specified, so the IFFT cannot tell a     |          | readout ends, grid_valid falls within  | reset in mid-readout       | not yet written|
-|     | symbol cut short.                        |          | five cycles and the symbol is lost.    | (planned)                  |                |
+| 5   | A core reset during a readout was not    | Low      | The specification states that the      | bench run +test=core_reset | Fixed, run     |
+|     | specified, so the IFFT cannot tell a     |          | readout ends, grid_valid falls within  | (reset 6, in mid-readout)  | passes         |
+|     | symbol cut short.                        |          | five cycles and the symbol is lost.    |                            |                |
 +-----+------------------------------------------+----------+----------------------------------------+----------------------------+----------------+
-| 6   | A stalled mapper could apply the final   | Low      | None needed: the lane copies the final | Bench run with a full grid | Held by the    |
-|     | shift of a later block.                  |          | shift into the buffer's context at the | and back-to-back 12-point  | design, test   |
-|     |                                          |          | end of each transform.                 | blocks (planned)           | not yet written|
+| 6   | A stalled mapper could apply the final   | Low      | None needed: the lane copies the final | bench run +test=buffers    | Held by the    |
+|     | shift of a later block.                  |          | shift into the buffer's context at the | (lane 3, symbols 2 and 4)  | design, run    |
+|     |                                          |          | end of each transform.                 |                            | passes         |
 +-----+------------------------------------------+----------+----------------------------------------+----------------------------+----------------+
 | 7   | Two statements of the transform          | Low      | Both sentences corrected.              | model/run_checks.py        | Fixed          |
 |     | specification were wrong (the pair of a  |          |                                        |                            |                |

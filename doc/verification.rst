@@ -48,7 +48,8 @@ File                     Contents
 ``dftp_mapping.vec``     64 descriptors over all comb codes, hops and starts near the wrap
 ``dftp_contention.vec``  240-point users on all lanes with aligned starts, comb 1, 2 and 4
 ``dftp_workload.vec``    Sustained mix and full-occupancy mix
-``dftp_blocks.vec``      Block library of the scripted runs (240, 48 and 12 points)
+``dftp_blocks.vec``      Block library of the scripted runs (240, 48 and 12 points), and eight
+                         12-point blocks of tiny and full-scale amplitude in turn
 =======================  =============================================================================
 
 A file holds twiddle regions (``region``), descriptors (``desc``, or ``start`` for a lane's own
@@ -70,6 +71,8 @@ Readout words                                  512 in consecutive cycles, no wor
 ``grid_avail`` during a readout                Low, including the cycle of the last word
 ``grid_avail`` with no symbol closed           Low (every lane's ``eos`` header not yet taken)
 ``sym_ready``, ``grid_avail``, ``grid_valid``  Low from 5 cycles after ``rst_n`` falls
+``grid_valid`` after a core reset              Low from 5 cycles after ``rst_n`` falls until the
+                                               first request accepted after the reset
 ``sym_ready`` after a core reset               Low for at least 256 and at most 400 cycles
 ``reg_rdata`` while ``reg_ack`` is low         Zero
 ``reg_ack``                                    Rises only for a request, never while the core
@@ -92,23 +95,32 @@ Interface Specification and the design review findings that they cover.
 ==================================  =========================================================  ===========  ========
 Plusargs                            Checks                                                     Sections     Findings
 ==================================  =========================================================  ===========  ========
-``+test=registers``                 Reset values, field masks, read-back of every register,    5, 6.1-6.4   2-2
-                                    lane windows and broadcast, unlisted addresses, RO and
+``+test=registers``                 Reset values, field masks, read-back of every register,    5, 6.1-6.4,  2-2, 3-3
+                                    lane windows and broadcast, unlisted addresses, RO and     7.1
                                     W1C bits, TW_ADDR step and wrap, GRID_STATUS states,
-                                    ENGINE_BUSY, a twiddle store during a transform
+                                    ENGINE_BUSY, a twiddle store during a transform. A core
+                                    reset cuts a broadcast twiddle store held by one lane's
+                                    engine: completion after the reset, ABORTED, TW_ADDR
+                                    and TW_DATA_LO zero in every lane, then the region
+                                    written again and every lane's transforms correct
 ``+test=commit``                    22 symbols of 12-point blocks while every descriptor is    3.2, 6.3     4
                                     recommitted: each block whole old or whole new, new after
                                     an acknowledged commit
 ``+test=errors``                    Short, long, empty-with-samples, zero-sample, disabled     3.2, 6.2     2-3
                                     and unsupported-size blocks: discarded, ``eos`` kept,
                                     BLOCK_ERROR set and cleared, next block mapped
-``+test=buffers``                   Request with nothing complete, empty and small symbols     3.3, 4, 9    5
-                                    ahead of slow requests, both buffers complete, requests
-                                    held through readouts
-``+test=core_reset``                Five core resets in mid-traffic (40, 4, 20, 120 and 4      7.1, 9       3, 6, 7,
-                                    cycles): reads and writes in flight, an access in the                   2-4, 2-5
-                                    first cycle after and one started during the reset,
-                                    cleared registers, tables kept, first grids clear
+``+test=buffers``                   Request with nothing complete, empty and small symbols     3.3, 3.5,    5, 3-6
+                                    ahead of slow requests, both buffers complete, requests    4, 9
+                                    held through readouts. Lane 3 transforms tiny and
+                                    full-scale 12-point blocks in turn while its symbol
+                                    waits for a buffer
+``+test=core_reset``                Six core resets in mid-traffic (40, 4, 20, 120, 4 and 20   7.1, 9       3, 6, 7,
+                                    cycles): reads and writes in flight, an access in the                   2-4, 2-5,
+                                    first cycle after and one started during the reset,                     3-5
+                                    cleared registers, tables kept, first grids clear. The
+                                    sixth cuts a readout at word 256 with the other buffer
+                                    complete and requests held high: neither symbol read,
+                                    SYMBOL_COUNT and READOUT_COUNT zero, next grids correct
 ``+test=register_reset``            Six register port resets into twiddle stores, an access    7.2, 9       2-6
                                     in the first cycle after each, ABORTED cleared, traffic
                                     unaffected
@@ -122,9 +134,9 @@ Plusargs                            Checks                                      
                                     then 4 at full occupancy
 ==================================  =========================================================  ===========  ========
 
-Findings 2-1 to 2-6 are those of the second review. The sizes run uses a 2.5 ns ``reg_clk``
-to shorten its 1,700 register accesses and to run the port at a second clock ratio. All other
-runs use 10 ns.
+Findings 2-1 to 2-6 are those of the second review, and 3-1 to 3-7 those of the review of the
+changed engine. The sizes run uses a 2.5 ns ``reg_clk`` to shorten its 1,700 register accesses
+and to run the port at a second clock ratio. All other runs use 10 ns.
 
 Where a core reset meets an access in flight, the specification allows three outcomes (aborted,
 performed after the reset, or completed before it). The bench accepts each, but only with a
@@ -155,25 +167,60 @@ The times are processor seconds of the simulation alone.
 ==================================  ======  ========  ==============================================
 Run                                 Result  Time (s)  Figures
 ==================================  ======  ========  ==============================================
-``+test=registers``                 pass    3.3       latency 10
-``+test=commit``                    pass    1.8       latency 10
-``+test=errors``                    pass    0.7       latency 10
-``+test=buffers``                   pass    1.0       latency 10
-``+test=core_reset``                pass    2.5       latency 10
-``+test=register_reset``            pass    1.3       latency 10
-``+test=sizes +reg_period_ns=2.5``  pass    13.0      latency 10
-``+test=mapping``                   pass    3.0       latency 10
-``+test=contention``                pass    2.9       latency 10
-``+test=workload``                  pass    2.5       7,846 and 4,190 subcarriers per 1,000 cycles,
+``+test=registers``                 pass    4.1       latency 10
+``+test=commit``                    pass    2.0       latency 10
+``+test=errors``                    pass    1.1       latency 10
+``+test=buffers``                   pass    1.2       latency 10
+``+test=core_reset``                pass    2.6       latency 10
+``+test=register_reset``            pass    1.2       latency 10
+``+test=sizes +reg_period_ns=2.5``  pass    11.8      latency 10
+``+test=mapping``                   pass    2.9       latency 10
+``+test=contention``                pass    2.7       latency 10
+``+test=workload``                  pass    3.7       7,846 and 4,190 subcarriers per 1,000 cycles,
                                                       latency 10
 ==================================  ======  ========  ==============================================
 
-The ten runs take about 32 s together. The RTL simulates about 11,000 cycles per second, and
+The ten runs take about 33 s together. The RTL simulates about 11,000 cycles per second, and
 the sizes run spends most of its 134,000 cycles on the 1,700 register accesses of its twiddle
 regions. Every run also passes with random initial values (``+verilator+rand+reset+2``, two
-seeds) when the RTL assertions are compiled out.
+seeds) when the RTL assertions are compiled out. The registers, buffers and core reset runs
+in their present form were repeated with two more seeds, and with random initial values and
+the assertions compiled in on two seeds. They pass, except that one random start stops at time
+zero on an RTL assertion in the engine, before any check of the bench.
+
+The broadcast twiddle store of the registers run is still waiting for lane 2 150 cycles after
+its request, is aborted by the 12-cycle core reset and is acknowledged 95 cycles after
+``rst_n`` rises. In the readout cut by the sixth reset of the core reset run, ``grid_valid``
+falls at the fifth rising ``clk`` edge after ``rst_n``, the last that the limit allows. In the
+buffers run lane 3 reports a BLOCK_COUNT of 3 while its symbol 2 waits for a buffer, so two
+blocks of that symbol, one full-scale and one tiny, have been transformed ahead of the mapper.
 
 The checks were seen to fail on bad inputs: one output word changed in a copy of
 ``dftp_mapping.vec`` stops the mapping run at that subcarrier, and a copy of the register port
-that never sets ABORTED stops the core reset run at the first aborted read. Gate-level runs,
-coverage and mutants have not been run yet.
+that never sets ABORTED stops the core reset run at the first aborted read.
+
+The checks for findings 3-3, 3-5 and 3-6 were seen to fail as listed below. The plusarg
+``+inject=NAME`` turns one expectation of the bench around and is used by no run of section 4.
+
+=============================================  ==================================================
+Bad input                                      Result
+=============================================  ==================================================
+``+test=registers +inject=abort_order``        Stops at the aborted broadcast store, whose
+                                               acknowledge is then expected before the end of
+                                               the reset
+``+test=registers +inject=twiddle_clear``      Stops at lane 0 TW_DATA_LO, which reads zero
+``+test=registers +inject=no_rewrite``         Lane 5, left out of the rewrite, stops the grid
+                                               check at its first 12-point output, so the idle
+                                               lane had stored the wrong word
+``+test=core_reset +inject=readout_grace``     With a limit of one cycle, stops at ``grid_valid``
+                                               2 cycles after ``rst_n`` falls
+``+test=core_reset +inject=symbol_kept``       Stops at GRID_STATUS, which reads 15 (no symbol
+                                               complete) instead of 1A
+``+test=core_reset +inject=stale_grid``        Stops at subcarrier 200 of the first grid after
+                                               the reset, where a word of the lost symbol is
+                                               expected and zero is read
+One output bit flipped in a tiny 12-point      Stops the buffers run at subcarrier 3137 of
+block of a copy of ``dftp_blocks.vec``         symbol 2 (lane 3, descriptor 5)
+=============================================  ==================================================
+
+Gate-level runs, coverage and mutants have not been run yet.

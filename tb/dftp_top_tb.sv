@@ -118,6 +118,10 @@ module dftp_top_tb;
   string test_name = "";
   bit    verbose = 0;
 
+  // +inject=NAME turns one expectation of the reset and shift checks around, to
+  // show that the check can fail. No listed run passes it.
+  string inject = "";
+
   function automatic void fail(string message);
     $display("BENCH FAIL: [%0d] %s", cycle, message);
     $fatal(1, "testbench check failed");
@@ -635,6 +639,26 @@ module dftp_top_tb;
     end
   end
 
+  // Every core reset, in mid-readout or not, ends the readout. grid_valid is
+  // judged until the first request accepted after the reset.
+  bit     readout_cut = 0;
+  int     cut_words = 0;
+  longint cut_last_word = -1;
+  int     readout_grace = RESET_GRACE;
+
+  always @(posedge clk) begin
+    if (readout_cut) begin
+      if (readouts_accepted > 0) begin
+        readout_cut = 1'b0;
+      end else if (grid_valid !== 1'b0) begin
+        if (cycle - fall_cycle + 1 > readout_grace)
+          fail($sformatf("grid_valid high %0d cycles after rst_n fell, with no symbol requested since",
+                         cycle - fall_cycle + 1));
+        cut_last_word = cycle;
+      end
+    end
+  end
+
   // ==========================================================================
   // Register port monitor
   // ==========================================================================
@@ -868,9 +892,12 @@ module dftp_top_tb;
 
   task automatic core_reset_assert();
     @(negedge clk);
-    rst_n      = 1'b0;
-    fall_cycle = cycle;
-    clearing   = 1'b1;
+    rst_n         = 1'b0;
+    fall_cycle    = cycle;
+    clearing      = 1'b1;
+    readout_cut   = 1'b1;
+    cut_words     = reading ? word_index : -1;
+    cut_last_word = -1;
     for (int lane = 0; lane < 8; lane++)
       ready_seen[lane] = 1'b0;
     forget_traffic();
@@ -1328,6 +1355,84 @@ module dftp_top_tb;
     expect_block_error[6] = 1'b0;
     reg_expect(lane_address(6, LANE_STATUS), 32'h1, "BLOCK_ERROR after writing one to it");
     check_quiet_status(1'b1);
+    broadcast_store_reset(small_region);
+  endtask
+
+  // A broadcast store to word 100 of table A waits in lane 2, whose engine runs a
+  // 240-point block, while the idle lanes perform it at once. A core reset then
+  // cuts it. The store carries a wrong value, so a lane that keeps it or performs
+  // it late no longer matches the model after the host has restored the region.
+  localparam int HELD_STORE_CYCLES = 150;
+
+  task automatic broadcast_store_reset(int small_region);
+    bit          aborted;
+    descriptor_t value;
+
+    request_mode = REQ_OFF;
+    reg_write(lane_address(BROADCAST, TW_ADDR), 32'd100);
+    reg_write(lane_address(BROADCAST, TW_DATA_LO), 32'hDEAD_BEEF);
+    host_sync();
+    last_sample_cycle[2] = -1;
+    queue_block(2, 0, 0, block_find(240, 0, 1), 1'b1);
+    for (int lane = 0; lane < 8; lane++)
+      if (lane != 2)
+        queue_empty(lane, lane, 1'b1);
+    symbol_done();
+    while (last_sample_cycle[2] < 0) @(posedge clk);
+    reg_raise(1'b1, lane_address(BROADCAST, TW_DATA_HI), 32'h0BAD_CAFE);
+    host_sync();
+    while (cycle < access_raise_cycle + HELD_STORE_CYCLES) begin
+      @(posedge clk);
+      if (reg_ack !== 1'b0)
+        fail("bench: the broadcast twiddle store was acknowledged before the core reset, so it never waited");
+    end
+    core_reset(12);
+    reg_finish("broadcast twiddle store held at the core reset");
+    host_sync();
+    read_aborted(aborted);
+    note($sformatf("broadcast twiddle store %0s by the core reset, acknowledged %0d cycles after rst_n rose",
+                   aborted ? "aborted" : "not aborted", access_ack_cycle - rise_cycle));
+    if (aborted && (access_ack_cycle <= rise_cycle) != (inject == "abort_order"))
+      fail("aborted broadcast twiddle store acknowledged before the core reset ended");
+
+    // both twiddle registers cleared in every lane
+    for (int lane = 0; lane < 8; lane++) begin
+      reg_expect(lane_address(lane, TW_ADDR), 0, $sformatf("lane %0d TW_ADDR after the core reset", lane));
+      reg_expect(lane_address(lane, TW_DATA_LO), inject == "twiddle_clear" ? 32'hDEAD_BEEF : 0,
+                 $sformatf("lane %0d TW_DATA_LO after the core reset", lane));
+    end
+    host_sync();
+    wait_clear();
+
+    // The region is written again. To show that lane 5 stored the wrong word,
+    // +inject=no_rewrite leaves lane 5 out.
+    if (inject == "no_rewrite") begin
+      for (int lane = 0; lane < 8; lane++)
+        if (lane != 5)
+          program_region(lane, small_region, 100);
+    end else begin
+      program_region(BROADCAST, small_region, 100);
+    end
+
+    // a 12-point user in every lane, and lane 2's 240-point user again
+    value = make_descriptor(12, 0, 1, 0, 0, 100, 1);
+    reg_write(lane_address(BROADCAST, STAGE0), stage0_word(value));
+    reg_write(lane_address(BROADCAST, STAGE2), stage2_word(value));
+    for (int lane = 0; lane < 8; lane++) begin
+      staging[lane] = value;
+      staging[lane].start = 512 * lane + 300;
+      reg_write(lane_address(lane, STAGE1), stage1_word(staging[lane]));
+      commit(lane, 1);
+    end
+    program_descriptor(2, 0, make_descriptor(240, 0, 1, 1024, 0, 0, 1));
+    host_sync();
+    queue_block(2, 0, 0, block_find(240, 0, 4), 1'b0);
+    for (int lane = 0; lane < 8; lane++)
+      queue_block(lane, 1, 0, block_find(12, 100, 40 + lane), 1'b1);
+    symbol_done();
+    request_mode = REQ_ALWAYS;
+    wait_all_read(20000);
+    check_quiet_status(1'b1);
   endtask
 
   // ==========================================================================
@@ -1486,10 +1591,23 @@ module dftp_top_tb;
   // Run: grid double buffer against slow requests
   // ==========================================================================
 
+  // Lane 3 descriptors 4 to 7 hold eight 12-point users between subcarriers 3100
+  // and 3227, two slots each.
+  localparam int SHIFT_BLOCKS = 8;
+  localparam int SHIFT_FIRST  = 64;
+
+  function automatic void queue_shift_blocks();
+    for (int index = 0; index < SHIFT_BLOCKS; index++)
+      queue_block(3, 4 + index / 2, index % 2, block_find(12, 100, SHIFT_FIRST + index), index == SHIFT_BLOCKS - 1);
+  endfunction
+
   task automatic run_buffers();
+    logic [31:0] data;
     load_library();
     program_region(BROADCAST, region_find(12, 100), 100);
     broadcast_descriptors(12, 100, 1000);
+    for (int d = 4; d < 8; d++)
+      program_descriptor(3, d, make_descriptor(12, 0, 1, 3100 + 32 * (d - 4), 16, 100, 1));
     host_sync();
     request_mode = REQ_OFF;
     gap_percent  = 10;
@@ -1499,13 +1617,21 @@ module dftp_top_tb;
     wait_cycles(30);
     request_pulse = 1'b0;
 
-    // small, empty, small, empty, small, small
+    // small, empty, small, empty, small, small. Symbols 2 and 4 wait for a
+    // buffer while lane 3 transforms tiny and full-scale blocks in turn, after
+    // a full-scale block in symbol 2 and from a tiny one in symbol 4.
     for (int symbol = 0; symbol < 6; symbol++) begin
       for (int lane = 0; lane < 8; lane++)
-        if (symbol == 1 || symbol == 3)
+        if (symbol == 1 || symbol == 3) begin
           queue_empty(lane, lane, 1'b1);
-        else
+        end else if (lane == 3 && symbol == 2) begin
+          queue_lane_user(lane, 8 * symbol + lane, 1'b0);
+          queue_shift_blocks();
+        end else if (lane == 3 && symbol == 4) begin
+          queue_shift_blocks();
+        end else begin
           queue_lane_user(lane, 8 * symbol + lane, 1'b1);
+        end
       symbol_done();
     end
     while (grid_avail !== 1'b1) @(posedge clk);
@@ -1513,7 +1639,8 @@ module dftp_top_tb;
     wait_cycles(1500);
     reg_expect(GRID_STATUS_ADDR, 32'h1A, "GRID_STATUS with both buffers complete");
     reg_expect(SYMBOL_COUNT_ADDR, 2, "SYMBOL_COUNT while both buffers wait");
-    host_sync();
+    reg_read(lane_address(3, BLOCK_COUNT), data);
+    note($sformatf("lane 3 BLOCK_COUNT %0d while its symbol 2 waits for a buffer", data));
 
     // slow requests; odd readouts see the request held through their first 300 cycles
     for (int readout = 0; readout < 6; readout++) begin
@@ -1529,7 +1656,7 @@ module dftp_top_tb;
       while (symbols_read <= readout) @(posedge clk);
     end
     wait_all_read(20000);
-    check_quiet_status(1'b0);
+    check_quiet_status(1'b1);
   endtask
 
   // ==========================================================================
@@ -1597,6 +1724,8 @@ module dftp_top_tb;
     logic [31:0] data;
     logic [31:0] tw_address;
     bit          aborted;
+    int          cut_block;
+    descriptor_t cut_value;
 
     load_library();
     program_region(BROADCAST, region_find(48, 200), 200);
@@ -1700,8 +1829,47 @@ module dftp_top_tb;
     host_sync();
     wait_clear();
 
-    // first grids after the reset: every unoccupied subcarrier zero
+    // reset 6: in mid-readout, with the other buffer complete and a third symbol
+    // waiting. Requests stay high through the reset and the clearing, and neither
+    // buffer may be read again.
+    request_mode = REQ_OFF;
+    reset_traffic(200, 3, 21);
+    poll_symbol_count(2);
+    request_pulse = 1'b1;
+    while (!(reading && word_index >= 256)) @(posedge clk);
+    request_pulse = 1'b0;
+    readout_grace = inject == "readout_grace" ? 1 : RESET_GRACE;
+    cut_block = place_block[0];
+    cut_value = place_first[0];
+    core_reset(20);
+    request_mode = REQ_ALWAYS;
+    wait_clear();
+    wait_cycles(400);
+    if (cut_words < 256)
+      fail($sformatf("bench: reset 6 came after word %0d, not in mid-readout", cut_words));
+    note($sformatf("reset 6: readout cut after %0d words, last word %0d cycles after rst_n fell", cut_words,
+                   cut_last_word < 0 ? 0 : cut_last_word - fall_cycle + 1));
+    reg_expect(SYMBOL_COUNT_ADDR, 0, "reset 6: SYMBOL_COUNT after the core reset");
+    reg_expect(READOUT_COUNT_ADDR, 0, "reset 6: READOUT_COUNT with requests held through the core reset");
+    if (inject == "symbol_kept")
+      reg_expect(GRID_STATUS_ADDR, 32'h1A, "reset 6: GRID_STATUS with both symbols kept");
+    check_grid_status_idle("reset 6: GRID_STATUS after a core reset in mid-readout");
+    readout_grace = RESET_GRACE;
+
+    // First grids after the reset: every unoccupied subcarrier zero. Reset 6 placed
+    // its users apart from these, so that a word of the lost symbol would show.
     reset_traffic(448, 3, 7);
+    if (inject == "stale_grid") begin
+      place_symbol.push_back(0);
+      place_lane.push_back(0);
+      place_desc.push_back(0);
+      place_block.push_back(cut_block);
+      place_slot.push_back(0);
+      place_first.push_back(cut_value);
+      place_second.push_back(cut_value);
+      place_either.push_back(1'b0);
+      place_offer.push_back(-1);
+    end
     wait_all_read(20000);
     check_quiet_status(1'b1);
   endtask
@@ -1825,6 +1993,7 @@ module dftp_top_tb;
       test_name = "registers";
     void'($value$plusargs("cases=%s", cases));
     verbose = $test$plusargs("verbose");
+    void'($value$plusargs("inject=%s", inject));
     for (int lane = 0; lane < 8; lane++) begin
       eos_accepted[lane]      = 0;
       last_sample_cycle[lane] = 0;

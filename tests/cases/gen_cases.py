@@ -42,6 +42,8 @@ def stimulus(rng, n, kind):
         amplitude = 1 << rng.randint(2, 7)
         return [(rng.randint(-amplitude, amplitude - 1), rng.randint(-amplitude, amplitude - 1))
                 for _ in range(n)]
+    if kind == "tiny":
+        return [(rng.randint(-2, 1), rng.randint(-2, 1)) for _ in range(n)]
     if kind == "extreme":
         return [(rng.choice((-32768, 32767)), rng.choice((-32768, 32767))) for _ in range(n)]
     if kind == "impulse":
@@ -325,7 +327,10 @@ def contention_run(model, rng):
     return vectors
 
 
-def blocks_library(model, rng):
+SHIFT_BLOCKS = 8
+
+
+def blocks_library(model, rng, shift_rng):
     vectors = VectorFile(model, "dftp_blocks.vec", "block library for the scripted runs")
 
     # 240-point users on the region at word 0
@@ -348,6 +353,21 @@ def blocks_library(model, rng):
     vectors.region(9, 200, 48)
     for variant in range(24):
         vectors.block(stimulus(rng, 48, ("full", "low", "tone", "full")[variant % 4]), 200, 1)
+
+    # 12-point blocks of alternating tiny and full-scale amplitude, for a lane that
+    # transforms them while its mapper waits for a grid buffer. They draw from their
+    # own generator, so that the vectors above stay as they were.
+    previous = None
+    for variant in range(SHIFT_BLOCKS):
+        kind = "tiny" if variant % 2 == 0 else ("extreme", "full")[variant // 2 % 2]
+        while True:
+            samples = stimulus(shift_rng, 12, kind)
+            outputs, exponent = model.lane_transform(samples, 12, 100, 1)
+            if all(value != (0, 0) for value in outputs):
+                break
+        assert previous is None or abs(exponent - previous) >= 8, "shift blocks too alike"
+        previous = exponent
+        vectors.block(samples, 100, 1)
     return vectors
 
 
@@ -426,7 +446,7 @@ def main():
         sizes_run(model, rng),
         mapping_run(model, rng),
         contention_run(model, rng),
-        blocks_library(model, rng),
+        blocks_library(model, rng, random.Random(args.seed + 1)),
         workload_run(model, rng, args.symbols, args.full_symbols),
     ]
     for vectors in runs:
