@@ -84,7 +84,10 @@ module dftp_lane_engine_scatter #(
     end
   end
 
-  // A last-stage butterfly fills two words, an earlier one half of each leg word
+  // A last-stage butterfly fills two words, an earlier one half of each leg word.
+  // Each half is stored through a constant select, because the SystemVerilog
+  // front end of Yosys writes a variable part-select store as a negative-base
+  // select, which Verilator reads as zero in the mutation netlist.
   always_ff @(posedge clk) begin
     if (done_valid) begin
       if (done_last) begin
@@ -92,7 +95,11 @@ module dftp_lane_engine_scatter #(
         output_word[done_buffer][1] <= {result[3], result[2]};
       end else begin
         for (int n = 0; n < 5; n++) begin
-          output_word[done_buffer][n][32*done_slot+:32] <= result[n];
+          if (done_slot) begin
+            output_word[done_buffer][n][63:32] <= result[n];
+          end else begin
+            output_word[done_buffer][n][31:0] <= result[n];
+          end
         end
       end
     end
