@@ -1,0 +1,118 @@
+# ----------------------------------------------------------------------------
+# lane.mk : lane partition stages, included by the root Makefile
+# ----------------------------------------------------------------------------
+
+FLOW_HOME    ?= /opt/orfs/flow
+LANE_THREADS ?= 4
+LANE_BUILD   ?= build/dftp_lane
+LANE_FLOW    := flow/dftp_lane
+LANE_CONFIG  := $(LANE_FLOW)/config.mk
+LANE_SDC     := constraints/dftp_lane_func.sdc constraints/dftp_lane_shift.sdc
+LANE_RTL     ?= $(wildcard rtl/common/*.sv) $(wildcard rtl/lane/*_pkg.sv) \
+                $(filter-out %_pkg.sv,$(wildcard rtl/lane/*.sv))
+LANE_VIEWS   ?= $(LANE_BUILD)/views
+LANE_VIEW    ?= dftp_lane
+
+LANE_LAYERS := $(shell sed -n 's/^export MIN_ROUTING_LAYER *= *//p' $(LANE_CONFIG))-$(shell sed -n 's/^export MAX_ROUTING_LAYER *= *//p' $(LANE_CONFIG))
+
+# The platform sets DONT_USE_CELLS itself, so the list goes on the command line.
+# DFFHQx4 has no scan twin. ICG stays barred from mapping, because the clock
+# gates are ICGx1_ASAP7_75t_R instances of the RTL and are kept as they are.
+LANE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+LANE_ENV = LANE_ROOT=$(CURDIR) LANE_BUILD=$(abspath $(LANE_BUILD)) LANE_THREADS=$(LANE_THREADS) \
+           LANE_ROUTING_LAYERS=$(LANE_LAYERS) FLOW_HOME=$(FLOW_HOME)
+LANE_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(LANE_CONFIG) \
+            WORK_HOME=$(abspath $(LANE_BUILD))/orfs NUM_CORES=$(LANE_THREADS) \
+            DONT_USE_CELLS="$(LANE_DONT_USE)" LANE_RTL="$(abspath $(LANE_RTL))"
+
+# One OpenROAD session a stage, with its log beside the database
+define lane_stage
+	@mkdir -p $(LANE_BUILD)/logs
+	$(LANE_ENV) $(2) openroad -exit -no_init $(LANE_FLOW)/$(1).tcl > $(LANE_BUILD)/logs/$(1)$(3).log 2>&1 \
+	  || (tail -20 $(LANE_BUILD)/logs/$(1)$(3).log; exit 1)
+endef
+
+.PHONY: lane-synth lane-floorplan lane-pdn lane-place lane-views lane-check lane-early
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+lane-synth: $(LANE_BUILD)/1_synth.v
+
+$(LANE_BUILD)/1_synth.v: $(LANE_RTL) $(LANE_CONFIG) constraints/dftp_lane_func.sdc
+	$(LANE_ORFS) clean_synth
+	$(LANE_ORFS) synth
+	cp $(LANE_BUILD)/orfs/results/asap7/dftp_lane/base/1_2_yosys.v $@
+	cp $(LANE_BUILD)/orfs/reports/asap7/dftp_lane/base/synth_stat.txt $(LANE_BUILD)/1_synth_stat.txt
+
+# ----------------------------------------------------------------------------
+# Floorplan: outline and macros, pins, taps, scan flops
+# ----------------------------------------------------------------------------
+
+lane-floorplan: $(LANE_BUILD)/2_4_scan.odb
+
+$(LANE_BUILD)/2_1_floorplan.odb: $(LANE_BUILD)/1_synth.v $(LANE_FLOW)/floorplan.tcl $(LANE_FLOW)/load.tcl
+	$(call lane_stage,floorplan)
+
+$(LANE_BUILD)/2_2_pins.odb: $(LANE_BUILD)/2_1_floorplan.odb $(LANE_FLOW)/pins.tcl
+	$(call lane_stage,pins)
+
+$(LANE_BUILD)/2_3_tapcell.odb: $(LANE_BUILD)/2_2_pins.odb $(LANE_FLOW)/tapcell.tcl
+	$(call lane_stage,tapcell)
+
+$(LANE_BUILD)/2_4_scan.odb: $(LANE_BUILD)/2_3_tapcell.odb $(LANE_FLOW)/scan.tcl
+	$(call lane_stage,scan)
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+lane-pdn: $(LANE_BUILD)/3_pdn.odb
+
+$(LANE_BUILD)/3_pdn.odb: $(LANE_BUILD)/2_4_scan.odb $(LANE_FLOW)/pdn.tcl
+	$(call lane_stage,pdn)
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+lane-place: $(LANE_BUILD)/4_placed.odb $(LANE_BUILD)/placed.png
+
+$(LANE_BUILD)/4_1_global_place.odb: $(LANE_BUILD)/3_pdn.odb $(LANE_FLOW)/global_place.tcl $(LANE_SDC)
+	$(call lane_stage,global_place)
+
+$(LANE_BUILD)/4_2_repair.odb: $(LANE_BUILD)/4_1_global_place.odb $(LANE_FLOW)/repair.tcl $(LANE_SDC)
+	$(call lane_stage,repair)
+
+$(LANE_BUILD)/4_placed.odb: $(LANE_BUILD)/4_2_repair.odb $(LANE_FLOW)/detail_place.tcl $(LANE_SDC)
+	$(call lane_stage,detail_place)
+
+$(LANE_BUILD)/placed.png: $(LANE_BUILD)/4_placed.odb $(LANE_FLOW)/picture.tcl $(LANE_FLOW)/picture.py
+	$(call lane_stage,picture)
+	klayout -zz -rd boxes_file=$(LANE_BUILD)/placed_boxes.txt -rd png_file=$@ -r $(LANE_FLOW)/picture.py
+
+# ----------------------------------------------------------------------------
+# Abstract views for the top, one session a corner
+# ----------------------------------------------------------------------------
+
+LANE_VIEW_FILES = $(LANE_VIEWS)/$(LANE_VIEW).lef \
+                  $(foreach corner,ss tt ff,$(LANE_VIEWS)/$(LANE_VIEW)_$(corner).lib)
+
+lane-views: $(LANE_VIEW_FILES)
+
+$(LANE_VIEWS)/$(LANE_VIEW)_%.lib: $(LANE_BUILD)/4_placed.odb $(LANE_FLOW)/views.tcl constraints/dftp_lane_func.sdc
+	$(call lane_stage,views,LANE_CORNER=$(shell echo $* | tr a-z A-Z) LANE_VIEWS=$(abspath $(LANE_VIEWS)) LANE_VIEW_NAME=$(LANE_VIEW),_$*)
+
+$(LANE_VIEWS)/$(LANE_VIEW).lef: $(LANE_VIEWS)/$(LANE_VIEW)_ss.lib
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+lane-check: $(LANE_BUILD)/4_placed.odb
+	CHECK_LEVEL=dftp_lane CHECK_ODB=$< openroad -exit -no_init scripts/check_floorplan.tcl
+
+lane-early: $(LANE_BUILD)/4_placed.odb
+	signoff run signoff/dftp_lane.toml --early $< --out build/signoff/dftp_lane.early -j $(LANE_THREADS)
