@@ -1,10 +1,10 @@
 .. ----------------------------------------------------------------------------
-.. floorplan.rst : lane partition floorplan and port budgets
+.. floorplan.rst : lane and top floorplans and port budgets
 .. ----------------------------------------------------------------------------
 
-===============================
-Quiltra-DFTP Lane Floorplan
-===============================
+======================
+Quiltra-DFTP Floorplan
+======================
 
 1. Lane Floorplan
 =================
@@ -20,10 +20,10 @@ readout pins.
 1.1 Outline
 -----------
 
-The outline is sized from the first complete synthesized netlist at 54% utilization of cells and macros. Every
-flop counts at the area of its scan twin (``DFFHQNx1`` at 0.292 um2 becomes ``SDFHx1`` at
-0.365 um2), because the swap comes after the floorplan. The figures of the current netlist are
-listed below.
+The outline is sized from the first complete synthesized netlist at 54% utilization of cells
+and macros. Every flop counts at the area of its scan twin (``DFFHQNx1`` at 0.292 um2 becomes
+``SDFHx1`` at 0.365 um2), because the swap comes after the floorplan. The figures of that
+netlist are listed below.
 
 =========================================  ==========
 Item                                       Area (um2)
@@ -37,7 +37,7 @@ Core at 54% utilization                    27,134
 =========================================  ==========
 
 The core is then shaped at an aspect ratio of 1.14, the ratio of one lane's slot in the top
-(section 5.1 of the Quiltra-DFTP Block Specification), and rounded up to whole rows of 0.27 um
+(section 6.1 of the Quiltra-DFTP Block Specification), and rounded up to whole rows of 0.27 um
 and sites of 0.054 um. A margin of 2.16 um on every side holds the pins. The resulting outline
 is listed below.
 
@@ -52,8 +52,8 @@ The netlist holds 2.3 times the cells of the plan's estimate, so the outline is 
 151.8 x 133.9 um of the first estimate. The outline is held in floorplan.tcl, so that the top
 can build on it while the RTL settles. Every run prints the utilization that the held outline
 gives and the outline that 54% would give for the netlist at hand, and the outline is derived
-again at RTL freeze. The current netlist (60,782 cells, 9,314 flops) fills the held outline to
-53.7%.
+again at RTL freeze. The netlist of the placed lane (61,289 cells, 9,211 flops) fills the held outline
+to 53.8%.
 
 1.2 Macros
 ----------
@@ -62,28 +62,35 @@ SRAM pins lie on M4 along the left edge of each macro, so a macro is placed in R
 west) or MY (pins to the east) only. The placement is listed below, with the lower-left corner
 of each macro in die coordinates for the current outline.
 
-===============================  =====================  ======  ========  ===================
-Macros                           Master                 Orient  x (um)    y (um)
-===============================  =====================  ======  ========  ===================
-Buffer 0, banks 0 to 3           ``fakeram7_128x64``    MY      2.160     66.960 to 2.160
-Buffer 1, banks 0 to 3           ``fakeram7_128x64``    R0      109.716   66.960 to 2.160
-Twiddle table A                  ``fakeram_256x64``     MY      42.578    2.160
-Twiddle table B                  ``fakeram_256x64``     R0      69.298    2.160
-Grid banks 0 to 3                ``fakeram7_256x32``    R0      126.436   114.624
-===============================  =====================  ======  ========  ===================
+=================================  =====================  ======  ========  ===================
+Macros                             Master                 Orient  x (um)    y (um)
+=================================  =====================  ======  ========  ===================
+Buffer 0, banks 0 to 3             ``fakeram7_128x64``    MY      2.160     66.960 to 2.160
+Buffer 1, banks 0 to 3             ``fakeram7_128x64``    R0      107.716   66.960 to 2.160
+Twiddle table A                    ``fakeram_256x64``     MY      41.578    2.160
+Twiddle table B                    ``fakeram_256x64``     R0      68.298    2.160
+Grid bank 0                        ``fakeram7_256x32``    MY      124.436   114.624
+Grid bank 1                        ``fakeram7_256x32``    R0      142.796   114.624
+Grid bank 2                        ``fakeram7_256x32``    MY      151.156   114.624
+Grid bank 3                        ``fakeram7_256x32``    R0      169.516   114.624
+=================================  =====================  ======  ========  ===================
 
-The data banks of a buffer run from bank 0 at the north to bank 3 at the south, and the grid
-banks from bank 0 at the west to bank 3 at the east, 14.36 um apart.
+The data banks of a buffer run from bank 0 at the north to bank 3 at the south.
 
 Each data column is a stack of four abutted banks, 86.4 um tall, flush with the south edge of
 the core. The west column is flush with the west edge and the east column stands directly west
-of the grid banks, so that the processing element has a channel of 90.8 um between the pins of
+of the grid banks, so that the processing element has a channel of 88.8 um between the pins of
 the two columns. Buffer 0 lies in the west column and buffer 1 in the east column, because the
 input writer fills one buffer while the engine works on the other. The twiddle tables stand
 side by side at the south end of the channel with their pins facing each other across a 10 um
-gap, which holds the twiddle registers. The grid banks stand in a row with 6 um gaps, flush
-with the north and east edges of the core, and their pins face west towards the crossbar sink
-logic. The readout pins on the east edge are reached over the grid banks on M5 and M6.
+gap, which holds the twiddle registers.
+
+The grid banks stand flush with the north and east edges of the core in two pairs. The banks of
+a pair face each other across a 10 um channel, which holds their address and data logic, and
+the pairs stand back to back. With the four banks in a row, all facing west across 6 um gaps
+that no cell could use, legalization moved the drivers of banks 1 to 3 far from their pins,
+and eight of their nets broke the 160 ps slew limit (up to 168 ps). The readout pins on the
+east edge are reached over the grid banks on M5 and M6.
 
 The script finds every macro by its master and sorts the instances by name, so buffer, bank and
 table numbers set their places. The lane routes on M2 to M6 and uses no layer above M6.
@@ -94,18 +101,16 @@ table numbers set their places. The lane routes on M2 to M6 and uses no layer ab
 Signal pins are on M4 on the west and east edges and on M5 on the north edge. The pin groups
 are listed below, with their spans as fractions of the edge from its south or west end.
 
-==================================================  ======  ===========
-Pins                                                Edge    Span
-==================================================  ======  ===========
-``sym_valid``, ``sym_last``, ``sym_data``,          West    0.68-0.97
-``sym_credit``
-``rdo_start``, ``rdo_buffer``, ``rdo_valid``,       East    0.68-0.97
-``rdo_data``, ``rdo_done``
-``cfg_*``                                           North   0.03-0.30
-``ctl_*``, ``clk``, ``rst_n``, ``scan_*``           North   0.30-0.45
-``xbar_tx_*``                                       North   0.45-0.66
-``xbar_rx_*``                                       North   0.66-0.97
-==================================================  ======  ===========
+=============================================================================  ======  =========
+Pins                                                                           Edge    Span
+=============================================================================  ======  =========
+``sym_valid``, ``sym_last``, ``sym_data``, ``sym_credit``                      West    0.68-0.97
+``rdo_start``, ``rdo_buffer``, ``rdo_valid``, ``rdo_data``, ``rdo_done``       East    0.68-0.97
+``cfg_*``                                                                      North   0.03-0.30
+``ctl_*``, ``clk``, ``rst_n``, ``scan_*``                                      North   0.30-0.45
+``xbar_tx_*``                                                                  North   0.45-0.66
+``xbar_rx_*``                                                                  North   0.66-0.97
+=============================================================================  ======  =========
 
 The symbol and readout pins sit near the north corners, which face the spine in both rows of
 the top. The supply pins are the M6 straps of the power grid.
@@ -113,11 +118,18 @@ the top. The supply pins are the M6 straps of the power grid.
 1.4 Halos, keep-outs and taps
 -----------------------------
 
-Standard-cell rows stop 2 um short of every macro, which is the macros' halo. The gaps between
-the grid banks are placement keep-outs, because they are the only way into the banks' pins,
-and the row pieces under 4 um that the halos leave there are removed, since no strap reaches
-them. Taps (``TAPCELL_ASAP7_75t_L``) stand every 25 um along each row and at both ends of
-every row piece.
+Every macro carries a halo of 2 um. Its rows stop 2 um short of the macro, and a placement
+keep-out covers the macro and a ring of 1.9 um around it, so that no cell lands in the ring
+that holds the wires into the SRAM pins. The keep-out stops 0.1 um short of the rows to keep
+clear of the end caps. Taps (``TAPCELL_ASAP7_75t_L``) stand every 25 um along each row and at
+both ends of every row piece, and row pieces under 4 um are removed, since no strap would
+reach them.
+
+No partial keep-out is used along the SRAM pin edges. The global placer does not honor a
+partial keep-out's density, so legalization moves cells out of it, and with one between the
+twiddle tables the twiddle registers ended up outside that channel and their nets broke the
+slew limit. Room for the hold buffers of the SRAM inputs is left to repair after the clock
+tree.
 
 1.5 Power grid
 --------------
@@ -154,7 +166,7 @@ repair lifts the case while it buffers the scan enable tree. The clock gates are
 The check of the placed lane measures cells, taps and macros over the core. It allows the
 figure to lie between 52% and 60%. The outline is derived at 54%, and placement adds the
 repair buffers (the scan enable tree among them), the per-flop SI ties, which the stitching
-removes, and the taps. On the current netlist these take the figure from 53.7% to 56.9%. A
+removes, and the taps. On the current netlist these take the figure from 53.8% to 57.0%. A
 figure below 52% means that the outline is larger than the netlist needs.
 
 2. Lane Port Budgets
@@ -194,7 +206,7 @@ about 33 ps, so the minimum input delay is 30 ps. The minimum output delay is 0,
 top's wire covers the hold time of its register. The lane's reset ``rst_n`` comes from a top
 register and takes the same budgets as any other input.
 
-At placement the lane uses at most 187 ps of its 300 ps on an output (``ctl_ready``) and 109 ps
+At placement the lane uses at most 160 ps of its 300 ps on an output (``rdo_data``) and 78 ps
 on an input (``rdo_start``).
 
 The shift mode runs at 10 ns and gives the top the same share, 6.0 ns, on every port.
@@ -299,8 +311,10 @@ Group                              Strip   Members
 
 A cell that drives an output port through a single inverter or buffer brings that cell into
 its group, so that the port wire stays inside the strip when the flop has other loads. The
-credit return registers are left free, because they carry a pulse from a lane to the strip
-and a fixed place at the edge would stretch the first hop from the lane instead.
+credit return registers and the request register ``accept_q`` are left free. Each lies on a
+path between the strip and the spine, and a fixed place at the edge would stretch its other
+side (with ``accept_q`` in the strip, its path to the readout counter in the spine missed by
+47 ps).
 
 3.5 Power grid
 --------------

@@ -1,0 +1,64 @@
+# ----------------------------------------------------------------------------
+# load.tcl : libraries, parasitics and stage databases
+# ----------------------------------------------------------------------------
+
+set project  $::env(PROJECT_DIR)
+set build    $::env(TOP_BUILD)
+set platform $::env(FLOW_HOME)/platforms/asap7
+set views    $::env(LANE_VIEW_DIR)
+
+# ----------------------------------------------------------------------------
+# Slow corner timing views
+# ----------------------------------------------------------------------------
+
+source $platform/liberty_suppressions.tcl
+foreach vt {L R SL} {
+  foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}VT_SS_nldm_*.lib*]] {
+    read_liberty $lib
+  }
+}
+read_liberty $views/dftp_lane_ss.lib
+
+# ----------------------------------------------------------------------------
+# Stage databases
+# ----------------------------------------------------------------------------
+
+proc read_physical_views {} {
+  global platform views
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  foreach vt {L R SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  read_lef $views/dftp_lane.lef
+}
+
+# The same cells are barred as in synthesis. SDFH stays out of repair, so the
+# scan flops keep the drive that the swap gave them.
+proc load_stage {name} {
+  global build
+  read_db $build/$name.odb
+  set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}]
+}
+
+proc save_stage {name} {
+  global build
+  write_db $build/$name.odb
+}
+
+proc read_constraints {} {
+  global project
+  read_sdc $project/constraints/dftp_top_func.sdc
+}
+
+# ----------------------------------------------------------------------------
+# Wire parasitics
+# ----------------------------------------------------------------------------
+
+# The platform gives M8 and M9 no resistance, which stops the grid analysis
+# (PSM-0021). Both carry power only, so they take the capacitance of M7.
+proc set_parasitics {} {
+  global platform
+  source $platform/setRC.tcl
+  set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.47e-01
+  set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.47e-01
+}

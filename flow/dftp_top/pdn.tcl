@@ -1,0 +1,74 @@
+# ----------------------------------------------------------------------------
+# pdn.tcl : top power grid on M7 to M9
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] load.tcl]
+load_stage 2_2_pins
+
+# ----------------------------------------------------------------------------
+# Supply nets
+# ----------------------------------------------------------------------------
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ----------------------------------------------------------------------------
+# Core grid
+# ----------------------------------------------------------------------------
+
+# Rails and M5/M6 straps feed the spine, channels and strips, and stop at the
+# lanes, whose M1 to M6 belong to the partition. M7 to M9 run over the whole
+# die and carry the lanes' supply too. The top is fed on M9.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch  5.40 -offset 0.30
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch  5.40 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.80 -offset 2.00
+add_pdn_stripe -grid core -layer M8 -width 1.60  -spacing 8.40  -pitch 20.00 -offset 4.00
+add_pdn_stripe -grid core -layer M9 -width 1.60  -spacing 8.40  -pitch 20.00 -offset 4.00
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# Default vias between M6 and M7 stand 34 nm apart against the 45 nm that the
+# DRC deck wants, and those between M8 and M9 break the deck's wire rules.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# ----------------------------------------------------------------------------
+# Lane connection
+# ----------------------------------------------------------------------------
+
+define_pdn_grid -name lanes -macro -cells dftp_lane -voltage_domains CORE \
+  -halo {1.0 1.0 1.0 1.0} -grid_over_boundary
+add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch 0.078
+
+pdngen
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+# Every lane supply pin must reach a strap, and each net must be one piece.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach pin {VDD VSS} {
+    set net [[$inst findITerm $pin] getNet]
+    if {$net eq "NULL"} {
+      error "[$inst getName]/$pin is not connected"
+    }
+  }
+}
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+save_stage 2_3_pdn

@@ -1,0 +1,166 @@
+# ----------------------------------------------------------------------------
+# pins.tcl : port placement by interface and edge
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] load.tcl]
+load_stage 2_1_floorplan
+
+set block  [ord::get_db_block]
+set die    [$block getDieArea]
+set height [ord::dbu_to_microns [$die yMax]]
+set middle [expr {$height / 2}]
+
+proc bus_bits {name first count} {
+  set bits {}
+  for {set bit $first} {$bit < $first + $count} {incr bit} {
+    lappend bits $name\[$bit\]
+  }
+  return $bits
+}
+
+# ----------------------------------------------------------------------------
+# Symbol streams, west
+# ----------------------------------------------------------------------------
+
+# Stream 0 enters at the south end and stream 7 at the north end, so each
+# stream enters on the side of the row that holds its lane.
+set slot [expr {($height - 4.0) / 8}]
+for {set stream 0} {$stream < 8} {incr stream} {
+  set names [list sym_valid\[$stream\] sym_last\[$stream\] sym_ready\[$stream\]]
+  lappend names {*}[bus_bits sym_data [expr {32 * $stream}] 32]
+  set low [expr {2.0 + $stream * $slot}]
+  set_io_pin_constraint -pin_names $names -region left:$low-[expr {$low + $slot}] -group -order
+}
+
+# ----------------------------------------------------------------------------
+# Grid output and IFFT request, east
+# ----------------------------------------------------------------------------
+
+# The lower-row lanes return bits 127 to 0 and the upper-row lanes bits 255
+# to 128. The request and the two flags sit level with the spine.
+set slot [expr {($middle - 6.0) / 4}]
+for {set lane 0} {$lane < 8} {incr lane} {
+  if {$lane < 4} {
+    set low [expr {2.0 + $lane * $slot}]
+  } else {
+    set low [expr {$middle + 4.0 + ($lane - 4) * $slot}]
+  }
+  set_io_pin_constraint -pin_names [bus_bits grid_data [expr {32 * $lane}] 32] \
+    -region right:$low-[expr {$low + $slot}] -group -order
+}
+set_io_pin_constraint -pin_names {ifft_req grid_avail grid_valid} \
+  -region right:[expr {$middle - 3.0}]-[expr {$middle + 3.0}] -group -order
+
+# ----------------------------------------------------------------------------
+# Register port, clocks, resets and scan, south
+# ----------------------------------------------------------------------------
+
+# South pins leave through the three channels between the lower lanes.
+set channels {}
+for {set column 1} {$column < 4} {incr column} {
+  set west [[[$block findInst u_lane[expr {$column - 1}]] getBBox] xMax]
+  set east [[[$block findInst u_lane$column] getBBox] xMin]
+  lappend channels [list [expr {[ord::dbu_to_microns $west] + 0.5}] [expr {[ord::dbu_to_microns $east] - 0.5}]]
+}
+
+set register_port [list reg_clk rst_reg_n reg_req reg_we reg_ack]
+lappend register_port {*}[bus_bits reg_addr 0 12] {*}[bus_bits reg_wdata 0 32] {*}[bus_bits reg_rdata 0 32]
+lassign [lindex $channels 0] low high
+set_io_pin_constraint -pin_names $register_port -region bottom:$low-$high
+
+lassign [lindex $channels 1] low high
+set_io_pin_constraint -pin_names {rst_n clk} -region bottom:$low-$high -group -order
+
+set scan_ports [list scan_en scan_mode]
+lappend scan_ports {*}[bus_bits scan_in 0 8] {*}[bus_bits scan_out 0 8]
+lassign [lindex $channels 2] low high
+set_io_pin_constraint -pin_names $scan_ports -region bottom:$low-$high
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} \
+  -min_distance 2 -min_distance_in_tracks -corner_avoidance 0
+
+# ----------------------------------------------------------------------------
+# Port-register strips
+# ----------------------------------------------------------------------------
+
+# The port registers of each stream and of each lane's grid bits are held in
+# the edge strip level with their pins. Left to the placer they follow their
+# fan-in into the spine, and the port wire then takes the whole budget. The
+# credit return registers and the request register accept_q stay free: each
+# sits on a path between the strip and the spine, and a fixed place at the
+# edge would stretch its other side.
+set core       [$block getCoreArea]
+set west_edge  [[[$block findInst u_lane0] getBBox] xMin]
+set east_edge  [[[$block findInst u_lane3] getBBox] xMax]
+set strip_gap  [ord::microns_to_dbu 1.0]
+
+proc strip_group {name x_low x_high pins members} {
+  global block
+  set y_low  {}
+  set y_high {}
+  foreach pin $pins {
+    set box [[lindex [[$block findBTerm $pin] getBPins] 0] getBBox]
+    lappend y_low  [$box yMin]
+    lappend y_high [$box yMax]
+  }
+  set margin [ord::microns_to_dbu 2.0]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region $x_low [expr {[tcl::mathfunc::min {*}$y_low] - $margin}] \
+    $x_high [expr {[tcl::mathfunc::max {*}$y_high] + $margin}]
+  set group [odb::dbGroup_create $region $name]
+  set count 0
+  foreach inst [$block getInsts] {
+    set plain [string map {\\ {}} [$inst getName]]
+    foreach pattern $members {
+      if {[regexp $pattern $plain]} {
+        $group addInst $inst
+        incr count
+        break
+      }
+    }
+  }
+  if {$count == 0} {
+    error "$name holds no register"
+  }
+
+  # An inverter that turns a flop's QN into an output port joins the strip
+  # too, or it follows the flop's other loads into the spine.
+  foreach pin $pins {
+    set net [[$block findBTerm $pin] getNet]
+    foreach iterm [$net getITerms] {
+      set driver [$iterm getInst]
+      if {[$iterm isOutputSignal] && [$driver getGroup] eq "NULL" &&
+          [regexp {^(INV|BUF)x} [[$driver getMaster] getName]]} {
+        $group addInst $driver
+        incr count
+      }
+    }
+  }
+  puts "$name: $count instances"
+}
+
+for {set stream 0} {$stream < 8} {incr stream} {
+  set pins [list sym_valid\[$stream\] sym_last\[$stream\] sym_ready\[$stream\]]
+  lappend pins {*}[bus_bits sym_data [expr {32 * $stream}] 32]
+  strip_group west_strip_$stream [$core xMin] [expr {$west_edge - $strip_gap}] $pins \
+    [list "^g_stream\\\[$stream\\\]\\.u_channel\\.(port_|ready_q|credit_count_q)"]
+}
+
+for {set lane 0} {$lane < 8} {incr lane} {
+  set members {}
+  for {set bit [expr {32 * $lane}]} {$bit < 32 * $lane + 32} {incr bit} {
+    lappend members "^u_readout\\.grid_data_q\\\[$bit\\\]"
+  }
+  strip_group east_strip_$lane [expr {$east_edge + $strip_gap}] [$core xMax] \
+    [bus_bits grid_data [expr {32 * $lane}] 32] $members
+}
+strip_group east_strip_control [expr {$east_edge + $strip_gap}] [$core xMax] \
+  {ifft_req grid_avail grid_valid} \
+  {{^u_readout\.grid_valid_q} {^u_grid_ctl\.grid_avail_q}}
+
+save_stage 2_2_pins
