@@ -55,6 +55,13 @@ gives and the outline that 54% would give for the netlist at hand, and the outli
 again at RTL freeze. The netlist of the placed lane (61,289 cells, 9,211 flops) fills the held outline
 to 53.8%.
 
+The placed lane of commit 1560b5c is shown below, drawn by the flow's picture stage
+(``make lane``): data banks in green along the west edge and beside the processing element,
+the twiddle tables at its south end and the grid banks in the north-east corner.
+
+.. image:: images/dftp_lane_placed.png
+   :width: 60%
+
 1.2 Macros
 ----------
 
@@ -226,6 +233,12 @@ register bus. The symbol streams enter on the west edge and the grid leaves on t
 each through a strip of port registers along its edge. The register port, the clocks, the
 resets and the scan ports enter on the south edge through the channels between the lower
 lanes.
+
+The placed top of commit 4555f48 is shown below, drawn by its picture stage (``make top``).
+The lanes appear as outlines, and the top's own cells fill the spine and the edge strips.
+
+.. image:: images/dftp_top_placed.png
+   :width: 100%
 
 3.1 Outline
 -----------

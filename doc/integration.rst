@@ -136,7 +136,7 @@ SPEF       Extracted parasitics                 Extracted parasitics
 SDC        ``func`` and ``shift`` modes         ``func`` and ``shift`` modes
 =========  ===================================  ===================================
 
-The lane's port budgets, derived in the Quiltra-DFTP Lane Floorplan (section 2), are
+The lane's port budgets, derived in the Quiltra-DFTP Floorplan (section 2), are
 delivered with its SDC. Timing of the assembled block is signed
 off flat across both levels from the extracted parasitics.
 

@@ -397,7 +397,7 @@ M8      Not used                                        Power straps
 M9      Not used                                        Power straps, supply pins
 ======  ==============================================  ==============================================
 
-The grids and pin placements are detailed in the Quiltra-DFTP Lane Floorplan.
+The grids and pin placements are detailed in the Quiltra-DFTP Floorplan.
 
 5.4 Power and IR drop
 ---------------------
@@ -440,7 +440,7 @@ columns. The flow sizes the outline in the same way from the synthesized cell ar
 each flop at the size of its scan twin, and the outline joins the limits at RTL freeze.
 
 The first synthesized netlist of the lane is larger than the estimate. Its outline is derived
-in the Quiltra-DFTP Lane Floorplan, section 1.1, and the two are compared below.
+in the Quiltra-DFTP Floorplan, section 1.1, and the two are compared below.
 
 ===============================  ===============  ===============
 Item                             Estimate         First netlist
@@ -457,6 +457,13 @@ The first netlist holds about 61,000 cells, 2.3 times the planned 27,000. The pr
 element alone takes about 32,000, because its four complex multipliers are built from eight
 product-sum trees. The lane stays inside its size limit of 81,000 cells (1.5 times the locked
 figure of 54,000), and the planned size is corrected to 61,000 cells per lane.
+
+The processing element reads four samples per cycle. At two samples per cycle, the lower
+read width that the requirements accept, every stage of a 960-point transform would take
+twice its read cycles, about 2,560 cycles of reads and 2,650 in all, against the bound of
+1,500 cycles. Four samples per cycle is therefore kept. The schedule and bank map are built
+on two word reads per cycle, so the engine has no two-sample build, and the size of one was
+not measured.
 
 6.2 Top area
 ------------

@@ -50,6 +50,8 @@ File                     Contents
 ``dftp_workload.vec``    Sustained mix and full-occupancy mix
 ``dftp_blocks.vec``      Block library of the scripted runs (240, 48 and 12 points), and eight
                          12-point blocks of tiny and full-scale amplitude in turn
+``dftp_lanes.vec``       960, 72 and 648 points on one set of regions for every lane, and 12-point
+                         blocks on the 960-point region, two for each final shift from 0 to 2
 =======================  =============================================================================
 
 A file holds twiddle regions (``region``), descriptors (``desc``, or ``start`` for a lane's own
@@ -108,7 +110,9 @@ Plusargs                            Checks                                      
                                     an acknowledged commit
 ``+test=errors``                    Short, long, empty-with-samples, zero-sample, disabled     3.2, 6.2     2-3
                                     and unsupported-size blocks: discarded, ``eos`` kept,
-                                    BLOCK_ERROR set and cleared, next block mapped
+                                    BLOCK_ERROR set and cleared, next block mapped. Every
+                                    lane also gets an empty header followed by exactly N
+                                    samples, which must not be transformed
 ``+test=buffers``                   Request with nothing complete, empty and small symbols     3.3, 3.5,    5, 3-6
                                     ahead of slow requests, both buffers complete, requests    4, 9
                                     held through readouts. Lane 3 transforms tiny and
@@ -132,11 +136,36 @@ Plusargs                            Checks                                      
                                     on two destination lanes, fill time reported
 ``+test=workload``                  12 back-to-back symbols of a mix within the fill rule,     4, 8         8, 2-1
                                     then 4 at full occupancy
+``+test=lanes +reg_period_ns=2.5``  The same 960, 72 and 648-point regions in every lane. Two  3.2, 3.5,    --
+                                    back-to-back 960-point blocks per lane, BLOCK_COUNT read   8, 10
+                                    1,500 cycles after the last sample. A 72-point header
+                                    with 60 samples after a 960-point block, then 12-point
+                                    blocks of final shifts 0 to 2, at least 8 beats taken
+                                    in the 100 cycles after the short block. 72 points in
+                                    both slots and 648 points on every lane
 ==================================  =========================================================  ===========  ========
 
 Findings 2-1 to 2-6 are those of the second review, and 3-1 to 3-7 those of the review of the
 changed engine. The sizes run uses a 2.5 ns ``reg_clk`` to shorten its 1,700 register accesses
-and to run the port at a second clock ratio. All other runs use 10 ns.
+and to run the port at a second clock ratio, and the lanes run does the same for its 1,000.
+All other runs use 10 ns.
+
+The sizes run gives each size to one lane only. The lanes run therefore writes one set of
+regions to all eight lanes through the broadcast window and runs the same blocks on each of
+them, with every final normalization shift that random input reaches (0 to 2). It also checks
+two rules that the grid alone cannot show.
+
+* A 960-point transform completes within 1,500 cycles of its last sample at the port, and
+  BLOCK_COUNT counts transformed blocks. A read of BLOCK_COUNT raised 1,500 cycles after the
+  last sample of the second of two back-to-back 960-point blocks must therefore count both.
+  The lanes start 150 cycles apart, so that each read is raised within a few cycles of that
+  point. The model gives 1,399 cycles. A lane that lets the last sample in while its engine
+  is still busy with the first block finishes about 1,800 cycles after it.
+* The lane withholds credits only while the block that it writes will be transformed. A
+  block that ends short is discarded, so the stream must move on at once, although the
+  engine stays busy with the 960-point block before it for about 1,300 cycles. The lane can
+  take the next 12-point block before its following header waits for a buffer. The RTL takes
+  30 beats in the 100 cycles after the short block, and the limit is 8.
 
 Where a core reset meets an access in flight, the specification allows three outcomes (aborted,
 performed after the reset, or completed before it). The bench accepts each, but only with a
@@ -167,26 +196,28 @@ The times are processor seconds of the simulation alone.
 ==================================  ======  ========  ==============================================
 Run                                 Result  Time (s)  Figures
 ==================================  ======  ========  ==============================================
-``+test=registers``                 pass    4.1       latency 10
-``+test=commit``                    pass    2.0       latency 10
-``+test=errors``                    pass    1.1       latency 10
-``+test=buffers``                   pass    1.2       latency 10
-``+test=core_reset``                pass    2.6       latency 10
-``+test=register_reset``            pass    1.2       latency 10
-``+test=sizes +reg_period_ns=2.5``  pass    11.8      latency 10
-``+test=mapping``                   pass    2.9       latency 10
-``+test=contention``                pass    2.7       latency 10
-``+test=workload``                  pass    3.7       7,846 and 4,190 subcarriers per 1,000 cycles,
+``+test=registers``                 pass    3.0       latency 10
+``+test=commit``                    pass    1.8       latency 10
+``+test=errors``                    pass    0.8       latency 10
+``+test=buffers``                   pass    1.1       latency 10
+``+test=core_reset``                pass    2.5       latency 10
+``+test=register_reset``            pass    1.1       latency 10
+``+test=sizes +reg_period_ns=2.5``  pass    11.3      latency 10
+``+test=mapping``                   pass    3.0       latency 10
+``+test=contention``                pass    1.9       latency 10
+``+test=workload``                  pass    3.5       7,846 and 4,190 subcarriers per 1,000 cycles,
                                                       latency 10
+``+test=lanes +reg_period_ns=2.5``  pass    5.5       latency 10
 ==================================  ======  ========  ==============================================
 
-The ten runs take about 33 s together. The RTL simulates about 11,000 cycles per second, and
+The eleven runs take about 36 s together. The RTL simulates about 11,000 cycles per second, and
 the sizes run spends most of its 134,000 cycles on the 1,700 register accesses of its twiddle
 regions. Every run also passes with random initial values (``+verilator+rand+reset+2``, two
 seeds) when the RTL assertions are compiled out. The registers, buffers and core reset runs
 in their present form were repeated with two more seeds, and with random initial values and
 the assertions compiled in on two seeds. They pass, except that one random start stops at time
-zero on an RTL assertion in the engine, before any check of the bench.
+zero on an RTL assertion in the engine, before any check of the bench. The lanes run and the present
+errors run have not yet been repeated with random initial values.
 
 The broadcast twiddle store of the registers run is still waiting for lane 2 150 cycles after
 its request, is aborted by the 12-cycle core reset and is acknowledged 95 cycles after
@@ -199,7 +230,8 @@ The checks were seen to fail on bad inputs: one output word changed in a copy of
 ``dftp_mapping.vec`` stops the mapping run at that subcarrier, and a copy of the register port
 that never sets ABORTED stops the core reset run at the first aborted read.
 
-The checks for findings 3-3, 3-5 and 3-6 were seen to fail as listed below. The plusarg
+The checks for findings 3-3, 3-5 and 3-6, and the checks of the lanes run and of the empty
+block in the errors run, were seen to fail as listed below. The plusarg
 ``+inject=NAME`` turns one expectation of the bench around and is used by no run of section 4.
 
 =============================================  ==================================================
@@ -221,6 +253,14 @@ Bad input                                      Result
                                                expected and zero is read
 One output bit flipped in a tiny 12-point      Stops the buffers run at subcarrier 3137 of
 block of a copy of ``dftp_blocks.vec``         symbol 2 (lane 3, descriptor 5)
+``+test=lanes +inject=latency``                With the BLOCK_COUNT read raised 1,300 cycles
+                                               after the last sample, stops at lane 0, which
+                                               reads 1 instead of 2
+``+test=lanes +inject=release``                With a limit of 100 beats, stops at lane 0, which
+                                               took 30
+``+test=errors +inject=empty_block``           With the empty block counted as transformed,
+                                               stops at lane 0 BLOCK_COUNT, which reads 5
+                                               instead of 6
 =============================================  ==================================================
 
 Gate-level runs, coverage and mutants have not been run yet.

@@ -7,11 +7,29 @@ Quiltra-DFTP Runs
 ==================
 
 The table below holds one row for every run of the flow that decided something, failed runs
-included, with the stage that it reached and its figures at that stage. Timing is in ns at
-the setup corner and hold at the hold corner, area is the level's cell area in um2, and the
-record column names the run's record in this directory.
+included, with the stage that it reached and its figures at that stage. Setup and hold slack
+are in ps at SS 0.63 V 100 C with ideal clocks, and the record column names the run's record
+in this directory.
 
-===  ====  =====  =============  ===  ===  ====  ========  =========  ====  ======  ======
-Run  Date  Level  Stage reached  WNS  TNS  Hold  Overflow  DRC count  Area  Commit  Record
-===  ====  =====  =============  ===  ===  ====  ========  =========  ====  ======  ======
-===  ====  =====  =============  ===  ===  ====  ========  =========  ====  ======  ======
+The area column is the design area that OpenROAD reports after detailed placement, cells and
+macros together, so the top's figure includes its eight lanes. Global-route overflow and DRC
+counts wait for routing.
+
+====  ==========  =====  ==========  ========  ======  =========  ========  =====  ========  ===========  ==========================
+Run   Date        Level  Stage       WNS (ps)  TNS     Hold (ps)  Overflow  DRC    Area um2  Commit       Record
+====  ==========  =====  ==========  ========  ======  =========  ========  =====  ========  ===========  ==========================
+L1    2026-12-21  lane   placed      +2.0      0       +23.1      --        --     --        uncommitted  lane_trial_placement.rst
+L2    2026-12-21  lane   placed      +13.6     0       +23.1      0 (1)     --     --        uncommitted  lane_trial_placement.rst
+L3    2026-12-21  lane   placed      +0.9      0       +23.2      --        --     15,454    1560b5c      lane_trial_placement.rst
+T1    2026-12-21  top    placed      -338.6    -5,361  --         --        --     --        uncommitted  top_trial_placement.rst
+T2    2026-12-21  top    placed      +9.6      0       -7.3       --        --     --        uncommitted  top_trial_placement.rst
+T3    2026-12-21  top    placed      -1.6      -1.6    -7.2       --        --     234,338   4555f48      top_trial_placement.rst
+M1    2026-12-21  top    mutants     --        --      --         --        --     --        3988845      mutation_bench_mismatch.rst
+M2    2026-12-21  top    mutants     --        --      --         --        --     --        ff9d638      mutation_bench_mismatch.rst
+====  ==========  =====  ==========  ========  ======  =========  ========  =====  ========  ===========  ==========================
+
+(1) Global routing without the clock net, which has no tree yet.
+
+Runs L1, L2, T1 and T2 were made on the RTL and scripts of the day before they were committed,
+and L3 and T3 repeat the flow from the commits named. M1 stopped with the unmutated bench
+failing, and M2 caught 25 of 30 mutants over all modules and 14 of 20 in control logic.
