@@ -92,9 +92,10 @@
       "+test=sizes +reg_period_ns=2.5",
       "+test=mapping",
       "+test=contention",
-      "+test=workload"
+      "+test=workload",
+      "+test=lanes +reg_period_ns=2.5"
     ],
-    "seconds": 32
+    "seconds": 37
   },
   "spec": "doc/interface.rst",
   "model": "model/dftp_model.py",

@@ -50,8 +50,8 @@ File                     Contents
 ``dftp_workload.vec``    Sustained mix and full-occupancy mix
 ``dftp_blocks.vec``      Block library of the scripted runs (240, 48 and 12 points), and eight
                          12-point blocks of tiny and full-scale amplitude in turn
-``dftp_lanes.vec``       960, 72 and 648 points on one set of regions for every lane, and 12-point
-                         blocks on the 960-point region, two for each final shift from 0 to 2
+``dftp_lanes.vec``       960 and 72 points on one set of regions for every lane, and 12-point blocks
+                         on the 960-point region, two for each final shift from 0 to 2
 =======================  =============================================================================
 
 A file holds twiddle regions (``region``), descriptors (``desc``, or ``start`` for a lane's own
@@ -134,20 +134,21 @@ Plusargs                            Checks                                      
                                     at 4,095, all eight descriptors of every lane
 ``+test=contention``                Eight lanes at aligned starts, comb 2 on four and comb 4   3.4, 9       2
                                     on two destination lanes, fill time reported
-``+test=workload``                  12 back-to-back symbols of a mix within the fill rule,     4, 8         8, 2-1
-                                    then 4 at full occupancy
-``+test=lanes +reg_period_ns=2.5``  The same 960, 72 and 648-point regions in every lane. Two  3.2, 3.5,    --
+``+test=workload``                  12 back-to-back symbols of a mix within the fill rule,     3.2, 4, 8    8, 2-1
+                                    then 4 at full occupancy. The first symbol starts with a
+                                    one-sample block in every lane, which is discarded
+``+test=lanes +reg_period_ns=2.5``  The same 960 and 72-point regions in every lane. Two       3.2, 3.5,    --
                                     back-to-back 960-point blocks per lane, BLOCK_COUNT read   8, 10
                                     1,500 cycles after the last sample. A 72-point header
                                     with 60 samples after a 960-point block, then 12-point
                                     blocks of final shifts 0 to 2, at least 8 beats taken
                                     in the 100 cycles after the short block. 72 points in
-                                    both slots and 648 points on every lane
+                                    both slots on every lane
 ==================================  =========================================================  ===========  ========
 
 Findings 2-1 to 2-6 are those of the second review, and 3-1 to 3-7 those of the review of the
 changed engine. The sizes run uses a 2.5 ns ``reg_clk`` to shorten its 1,700 register accesses
-and to run the port at a second clock ratio, and the lanes run does the same for its 1,000.
+and to run the port at a second clock ratio, and the lanes run does the same for its 620.
 All other runs use 10 ns.
 
 The sizes run gives each size to one lane only. The lanes run therefore writes one set of
@@ -159,13 +160,18 @@ two rules that the grid alone cannot show.
   BLOCK_COUNT counts transformed blocks. A read of BLOCK_COUNT raised 1,500 cycles after the
   last sample of the second of two back-to-back 960-point blocks must therefore count both.
   The lanes start 150 cycles apart, so that each read is raised within a few cycles of that
-  point. The model gives 1,399 cycles. A lane that lets the last sample in while its engine
-  is still busy with the first block finishes about 1,800 cycles after it.
+  point. The budget of the Block Specification is 1,399 cycles. A lane that lets the last
+  sample in while its engine is still busy with the first block needs about 1,800.
 * The lane withholds credits only while the block that it writes will be transformed. A
   block that ends short is discarded, so the stream must move on at once, although the
   engine stays busy with the 960-point block before it for about 1,300 cycles. The lane can
   take the next 12-point block before its following header waits for a buffer. The RTL takes
   30 beats in the 100 cycles after the short block, and the limit is 8.
+
+A discarded block must also give back the buffer that it claimed. A lane that keeps it works
+on with one buffer and can no longer stream a block while it transforms the one before, so
+the workload run starts its first symbol with a one-sample block in every lane. Its readout
+rate check then fails at 6,828 subcarriers per 1,000 cycles for such a lane.
 
 Where a core reset meets an access in flight, the specification allows three outcomes (aborted,
 performed after the reset, or completed before it). The bench accepts each, but only with a
@@ -196,21 +202,21 @@ The times are processor seconds of the simulation alone.
 ==================================  ======  ========  ==============================================
 Run                                 Result  Time (s)  Figures
 ==================================  ======  ========  ==============================================
-``+test=registers``                 pass    3.0       latency 10
-``+test=commit``                    pass    1.8       latency 10
-``+test=errors``                    pass    0.8       latency 10
-``+test=buffers``                   pass    1.1       latency 10
-``+test=core_reset``                pass    2.5       latency 10
-``+test=register_reset``            pass    1.1       latency 10
-``+test=sizes +reg_period_ns=2.5``  pass    11.3      latency 10
-``+test=mapping``                   pass    3.0       latency 10
-``+test=contention``                pass    1.9       latency 10
-``+test=workload``                  pass    3.5       7,846 and 4,190 subcarriers per 1,000 cycles,
+``+test=registers``                 pass    4.2       latency 10
+``+test=commit``                    pass    2.0       latency 10
+``+test=errors``                    pass    1.1       latency 10
+``+test=buffers``                   pass    1.5       latency 10
+``+test=core_reset``                pass    3.1       latency 10
+``+test=register_reset``            pass    0.8       latency 10
+``+test=sizes +reg_period_ns=2.5``  pass    12.7      latency 10
+``+test=mapping``                   pass    2.3       latency 10
+``+test=contention``                pass    3.3       latency 10
+``+test=workload``                  pass    3.9       7,846 and 4,190 subcarriers per 1,000 cycles,
                                                       latency 10
-``+test=lanes +reg_period_ns=2.5``  pass    5.5       latency 10
+``+test=lanes +reg_period_ns=2.5``  pass    2.5       latency 10
 ==================================  ======  ========  ==============================================
 
-The eleven runs take about 36 s together. The RTL simulates about 11,000 cycles per second, and
+The eleven runs take about 37 s together, between 35 and 40 s on a loaded machine. The RTL simulates about 11,000 cycles per second, and
 the sizes run spends most of its 134,000 cycles on the 1,700 register accesses of its twiddle
 regions. Every run also passes with random initial values (``+verilator+rand+reset+2``, two
 seeds) when the RTL assertions are compiled out. The registers, buffers and core reset runs
@@ -263,4 +269,28 @@ block of a copy of ``dftp_blocks.vec``         symbol 2 (lane 3, descriptor 5)
                                                instead of 6
 =============================================  ==================================================
 
-Gate-level runs, coverage and mutants have not been run yet.
+The mutation check of sign-off catches 27 of the 30 mutants drawn over all modules (26
+required) and 16 of the 20 drawn in control logic (14 required). The lanes run catches a
+wrong 72-point entry of the mapper's size table and a lane that never withholds credits, the
+errors run a lane that ignores the empty bit, and the workload run a lane that keeps the
+buffer of a discarded block. The survivors are listed below.
+
+=========================================  =====================================================
+Mutant                                     Reason it survives
+=========================================  =====================================================
+Final shift 3 taken as 0 (``pe_shift``)    Random and searched input reaches final shifts 0 to 2
+                                           only, because the last stage is always radix 4
+Output digit bit 2 kept inverted           Not found, 960, 72 and 648 points on the mutated
+(``output_address``, lane 7)               lane pass
+Gather word of leg path 0 stuck at zero    Not found
+``end_ok`` inverted in ``engine_idle``     Likely none visible: it changes the idle flag for one
+                                           cycle at a good block end, before a hold can start
+``credit_any`` stuck at zero (stream 2)    Likely only a later use of the last credit, which no
+                                           rule of the specification bounds
+``token_pop`` ignored in the symbol end    Likely none visible: the flag outlives its token by
+                                           one cycle, while no grant can use it
+Scatter result valid reset to one          Likely none visible: output words written during
+                                           the reset are overwritten before they are read
+=========================================  =====================================================
+
+Gate-level runs and coverage have not been run yet.

@@ -26,10 +26,12 @@ T2    2026-12-21  top    placed      +9.6      0       -7.3       --        --  
 T3    2026-12-21  top    placed      -1.6      -1.6    -7.2       --        --     234,338   4555f48      top_trial_placement.rst
 M1    2026-12-21  top    mutants     --        --      --         --        --     --        3988845      mutation_bench_mismatch.rst
 M2    2026-12-21  top    mutants     --        --      --         --        --     --        ff9d638      mutation_bench_mismatch.rst
+M3    2026-12-21  top    mutants     --        --      --         --        --     --        uncommitted  mutation_bench_mismatch.rst
 ====  ==========  =====  ==========  ========  ======  =========  ========  =====  ========  ===========  ==========================
 
 (1) Global routing without the clock net, which has no tree yet.
 
 Runs L1, L2, T1 and T2 were made on the RTL and scripts of the day before they were committed,
 and L3 and T3 repeat the flow from the commits named. M1 stopped with the unmutated bench
-failing, and M2 caught 25 of 30 mutants over all modules and 14 of 20 in control logic.
+failing, and M2 caught 25 of 30 mutants over all modules and 14 of 20 in control logic. M3,
+with the bench's eleventh run and its checks of every lane, caught 27 of 30 and 16 of 20.

@@ -45,4 +45,11 @@ Mutants caught, whole design   not drawn                   25 of 30 (bar 26)
 Mutants caught, control logic  not drawn                   14 of 20 (bar 14)
 =============================  ==========================  ===================
 
-The survivors are answered with better tests, listed in the Quiltra-DFTP Verification Plan.
+The survivors were answered with better tests, listed in the Quiltra-DFTP Verification Plan:
+a run that holds the same regions in every lane and checks, for two back-to-back 960-point
+blocks on each lane, that both are counted as transformed 1,500 cycles after the last sample,
+an empty header followed by samples on every lane, and a discarded one-sample block at the
+start of the workload. The same draw then gave 27 of 30 over all modules and 16 of 20 in
+control logic. Four survivors show only as a one-cycle or reset-time difference inside the
+lane, two were not reached by any stimulus tried, and one needs a final shift of 3, which no
+input reaches because the last stage is always radix 4.

@@ -118,8 +118,8 @@ module dftp_top_tb;
   string test_name = "";
   bit    verbose = 0;
 
-  // +inject=NAME turns one expectation of the reset and shift checks around, to
-  // show that the check can fail. No listed run passes it.
+  // +inject=NAME turns one expectation of a check around, to show that the
+  // check can fail. No listed run passes it.
   string inject = "";
 
   function automatic void fail(string message);
@@ -317,6 +317,10 @@ module dftp_top_tb;
   int          gap_percent = 10;
   int          eos_accepted [8];
   longint      last_sample_cycle [8];
+  int          last_queued [8];
+  int          last_accepted [8];
+  int          beats_accepted [8];
+  longint      source_start [8];
 
   for (genvar lane = 0; lane < 8; lane++) begin : g_stream
     assign sym_valid[lane]             = source_valid[lane];
@@ -350,11 +354,14 @@ module dftp_top_tb;
             if (tag[1])
               eos_accepted[lane]++;
           end
-          if (tag[2])
+          if (tag[2]) begin
             last_sample_cycle[lane] = cycle;
+            last_accepted[lane]++;
+          end
+          beats_accepted[lane]++;
         end
         if (!source_valid[lane] || accepted) begin
-          if (beat_queue[lane].size() > 0 && $urandom_range(99) >= gap_percent) begin
+          if (beat_queue[lane].size() > 0 && cycle >= source_start[lane] && $urandom_range(99) >= gap_percent) begin
             int tag;
             tag = tag_queue[lane][0];
             source_valid[lane] <= 1'b1;
@@ -373,6 +380,8 @@ module dftp_top_tb;
   function automatic void push_beat(int lane, logic last, logic [31:0] data, int tag);
     beat_queue[lane].push_back({last, data});
     tag_queue[lane].push_back(tag);
+    if (tag[2])
+      last_queued[lane]++;
   endfunction
 
   function automatic logic [31:0] header_word(int d, int slot_odd, bit eos, bit empty);
@@ -868,6 +877,7 @@ module dftp_top_tb;
       beat_queue[lane].delete();
       tag_queue[lane].delete();
       eos_accepted[lane]       = 0;
+      last_queued[lane]        = last_accepted[lane];
       expect_block_count[lane] = 0;
       expect_block_error[lane] = 1'b0;
       staging[lane]            = '0;
@@ -1012,9 +1022,15 @@ module dftp_top_tb;
   string  phase_name = "";
   int     phase_first_readout = 0;
 
+  // The workload phase starts with a one-sample block in every lane. It is
+  // discarded, and a lane that keeps its buffer claimed falls behind the readout.
+  bit     lead_short = 0;
+
   function automatic void play_symbol();
     for (int lane = 0; lane < 8; lane++) begin
       int count = plan_uses[lane].size() / 3;
+      if (lead_short && count > 0)
+        queue_discarded(lane, plan_uses[lane][0], 1'b0, 1'b0, 1, plan_uses[lane][2]);
       for (int index = 0; index < count; index++) begin
         bit eos = index == count - 1 && !plan_close[lane];
         queue_block(lane, plan_uses[lane][3*index], plan_uses[lane][3*index+1], plan_uses[lane][3*index+2], eos);
@@ -1024,6 +1040,7 @@ module dftp_top_tb;
       plan_uses[lane].delete();
       plan_close[lane] = 1'b0;
     end
+    lead_short = 1'b0;
     symbol_done();
   endfunction
 
@@ -1084,6 +1101,7 @@ module dftp_top_tb;
           report_phase(phase_first_readout, accept_history.size());
         phase_name          = op_name[index];
         phase_first_readout = accept_history.size();
+        lead_short          = phase_name == "workload";
       end else if (op_kind[index] == OP_USE) begin
         plan_uses[args[0]].push_back(args[1]);
         plan_uses[args[0]].push_back(args[2]);
@@ -1556,6 +1574,16 @@ module dftp_top_tb;
     for (int lane = 0; lane < 8; lane++)
       queue_lane_user(lane, 20 + lane, 1);
     symbol_done();
+
+    // symbol 3: an empty header followed by exactly N samples on every lane,
+    // which a lane that ignores the empty bit would transform and map
+    for (int lane = 0; lane < 8; lane++) begin
+      queue_discarded(lane, lane % 4, 0, 1, 12, block_find(12, 100, 30 + lane));
+      if (inject == "empty_block")
+        expect_block_count[lane]++;
+      queue_lane_user(lane, 40 + lane, 1);
+    end
+    symbol_done();
   endfunction
 
   task automatic run_errors();
@@ -1962,6 +1990,170 @@ module dftp_top_tb;
   endtask
 
   // ==========================================================================
+  // Run: every lane, back-to-back 960-point blocks and held credits
+  // ==========================================================================
+
+  // A 960-point transform completes within 1,500 cycles of its last sample, so a
+  // read of BLOCK_COUNT raised later than that must count the block.
+  localparam int TRANSFORM_960_MAX = 1500;
+  localparam int LANE_STAGGER      = 150;
+  localparam int SMALL_WORD        = 121;
+
+  // Once a block that was to be transformed has ended short, the lane no longer
+  // withholds credits, although its engine stays busy for about 1,300 cycles.
+  // The stream must then take RELEASE_BEATS more beats within RELEASE_WINDOW
+  // cycles. The lane can take the next 12-point block before a header waits for
+  // a buffer, so the limit is well below what it takes.
+  localparam int RELEASE_WINDOW = 100;
+  localparam int RELEASE_BEATS  = 8;
+
+  int latency_checks = 0;
+  int release_checks = 0;
+  int watchers = 0;
+
+  // One descriptor in every lane, from broadcast staging and each lane's own start
+  function automatic void lane_descriptor(int d, descriptor_t value, int lane_step, int group_step);
+    write_staging(BROADCAST, value);
+    if (lane_step != 0 || group_step != 0)
+      for (int lane = 0; lane < 8; lane++) begin
+        staging[lane].start = value.start + lane_step * lane + group_step * (lane % 4);
+        reg_write(lane_address(lane, STAGE1), stage1_word(staging[lane]));
+      end
+    commit(BROADCAST, d);
+  endfunction
+
+  task automatic watch_latency(int lane, int last_index, int count);
+    longint last_cycle;
+    while (last_accepted[lane] < last_index) @(posedge clk);
+    last_cycle = last_sample_cycle[lane];
+    while (cycle < last_cycle + TRANSFORM_960_MAX - (inject == "latency" ? 200 : 0)) @(posedge clk);
+    reg_expect(lane_address(lane, BLOCK_COUNT), count,
+               $sformatf("lane %0d BLOCK_COUNT %0d cycles after the last sample of back-to-back 960-point blocks",
+                         lane, TRANSFORM_960_MAX));
+    latency_checks++;
+    watchers--;
+  endtask
+
+  task automatic watch_release(int lane, int last_index);
+    int     taken;
+    int     required = inject == "release" ? RELEASE_WINDOW : RELEASE_BEATS;
+    longint last_cycle;
+    while (last_accepted[lane] < last_index) @(posedge clk);
+    last_cycle = last_sample_cycle[lane];
+    taken      = beats_accepted[lane];
+    while (cycle < last_cycle + RELEASE_WINDOW) @(posedge clk);
+    taken = beats_accepted[lane] - taken;
+    if (verbose)
+      note($sformatf("lane %0d took %0d beats in the %0d cycles after a short block", lane, taken, RELEASE_WINDOW));
+    if (taken < required)
+      fail($sformatf("lane %0d took %0d beats in the %0d cycles after a short block ended, expected %0d or more",
+                     lane, taken, RELEASE_WINDOW, required));
+    release_checks++;
+    watchers--;
+  endtask
+
+  // Two 960-point blocks on lanes 2p and 2p+1 of symbol p, through slot parity.
+  // The lanes start 150 cycles apart, so that their BLOCK_COUNT reads do not queue.
+  task automatic latency_symbols(int first);
+    int last_index [8];
+    int count [8];
+    for (int symbol = first; symbol < first + 2; symbol++) begin
+      for (int lane = 0; lane < 8; lane++)
+        if (lane / 2 == symbol) begin
+          queue_block(lane, 0, lane % 2, block_find(960, 0, lane % 4), 1'b0);
+          queue_block(lane, 1, lane % 2, block_find(960, 0, (lane + 1) % 4), 1'b1);
+          last_index[lane] = last_queued[lane];
+          count[lane]      = expect_block_count[lane];
+        end else begin
+          queue_empty(lane, lane, 1'b1);
+        end
+      symbol_done();
+    end
+    for (int lane = 0; lane < 8; lane++)
+      source_start[lane] = cycle + LANE_STAGGER * (lane % 4);
+    for (int lane = 2 * first; lane < 2 * first + 4; lane++) begin
+      watchers++;
+      fork
+        automatic int each = lane;
+        watch_latency(each, last_index[each], count[each]);
+      join_none
+    end
+    while (watchers > 0) @(posedge clk);
+    wait_all_read(20000);
+  endtask
+
+  // A 960-point block, a 72-point header with 60 samples, and five 12-point
+  // blocks of every final shift on lanes 4q to 4q+3 of symbol q
+  task automatic release_symbols();
+    int last_index [8];
+    for (int group = 0; group < 2; group++) begin
+      for (int lane = 0; lane < 8; lane++)
+        if (lane / 4 == group) begin
+          queue_block(lane, lane % 4 / 2, lane % 2, block_find(960, 0, (lane + 2) % 4), 1'b0);
+          queue_discarded(lane, 2, 0, 0, 60, block_find(72, SMALL_WORD, lane % 4));
+          last_index[lane] = last_queued[lane];
+          for (int index = 0; index < 5; index++)
+            queue_block(lane, index == 4 ? 5 : 3 + index % 2, index / 2 % 2, block_find(12, 0, (index + lane) % 6),
+                        index == 4);
+        end else begin
+          queue_empty(lane, lane, 1'b1);
+        end
+      symbol_done();
+    end
+    for (int lane = 0; lane < 8; lane++) begin
+      watchers++;
+      fork
+        automatic int each = lane;
+        watch_release(each, last_index[each]);
+      join_none
+    end
+    while (watchers > 0) @(posedge clk);
+    wait_all_read(20000);
+  endtask
+
+  task automatic run_lanes();
+    load_vectors({cases, "/dftp_lanes.vec"});
+    program_region(BROADCAST, region_find(960, 0), 0);
+    program_region(BROADCAST, region_find(72, SMALL_WORD), SMALL_WORD);
+
+    // d0 and d1 960 points, d2 72 points, d3 to d7 12 points on the 960-point region
+    lane_descriptor(0, make_descriptor(960, 0, 1, 0, 1920, 0, 1), 0, 0);
+    lane_descriptor(1, make_descriptor(960, 0, 1, 960, 1920, 0, 1), 0, 0);
+    lane_descriptor(2, make_descriptor(72, 0, 1, 0, 576, SMALL_WORD, 1), 72, 0);
+    lane_descriptor(3, make_descriptor(12, 0, 1, 3840, 24, 0, 80), 0, 64);
+    lane_descriptor(4, make_descriptor(12, 0, 1, 3852, 24, 0, 80), 0, 64);
+    lane_descriptor(5, make_descriptor(12, 0, 1, 3888, 24, 0, 80), 0, 64);
+    for (int d = 6; d < 8; d++)
+      lane_descriptor(d, make_descriptor(12, 0, 1, 1200 + 12 * (d - 6), 48, 0, 80), 96, 0);
+    host_sync();
+    request_mode = REQ_ALWAYS;
+    gap_percent  = 0;
+
+    latency_symbols(0);
+    latency_symbols(2);
+    post_quiet_status(1'b0);
+    host_sync();
+    release_symbols();
+
+    // 72 points in both slots and 12-point blocks on every lane
+    for (int lane = 0; lane < 8; lane++) begin
+      queue_block(lane, 2, 0, block_find(72, SMALL_WORD, lane % 4), 1'b0);
+      queue_block(lane, 6, 0, block_find(12, 0, lane % 6), 1'b0);
+      queue_block(lane, 2, 1, block_find(72, SMALL_WORD, (lane + 1) % 4), 1'b0);
+      queue_block(lane, 7, 1, block_find(12, 0, (lane + 1) % 6), 1'b1);
+    end
+    symbol_done();
+    wait_all_read(20000);
+    note($sformatf("%0d transform latency and %0d credit release checks", latency_checks, release_checks));
+    check_quiet_status(1'b1);
+    for (int lane = 0; lane < 8; lane++) begin
+      reg_write(lane_address(lane, LANE_STATUS), 32'h2);
+      expect_block_error[lane] = 1'b0;
+    end
+    post_quiet_status(1'b0);
+  endtask
+
+  // ==========================================================================
   // Watchdog and main sequence
   // ==========================================================================
 
@@ -1997,6 +2189,10 @@ module dftp_top_tb;
     for (int lane = 0; lane < 8; lane++) begin
       eos_accepted[lane]      = 0;
       last_sample_cycle[lane] = 0;
+      last_queued[lane]       = 0;
+      last_accepted[lane]     = 0;
+      beats_accepted[lane]    = 0;
+      source_start[lane]      = 0;
       plan_close[lane]        = 1'b0;
     end
     note($sformatf("run %s, clk %0.4f ns, reg_clk %0.2f ns", test_name, clk_period_ns, reg_period_ns));
@@ -2025,7 +2221,7 @@ module dftp_top_tb;
         plan_file    = "dftp_workload.vec";
         plan_pending = 4;
       end
-      "registers", "commit", "errors", "buffers", "core_reset", "register_reset": ;
+      "registers", "commit", "errors", "buffers", "core_reset", "register_reset", "lanes": ;
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
     void'($value$plusargs("gap=%d", gap_percent));
@@ -2086,6 +2282,14 @@ module dftp_top_tb;
     wait (run_go);
     if (test_name == "register_reset") begin
       run_register_reset();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_go);
+    if (test_name == "lanes") begin
+      run_lanes();
       finish_run();
     end
   end

@@ -372,6 +372,45 @@ def blocks_library(model, rng, shift_rng):
 
 
 # ----------------------------------------------------------------------------
+# Every lane: back-to-back 960-point blocks, 72 points, final shifts
+# ----------------------------------------------------------------------------
+
+LANE_BASE = 960
+LANE_SMALL = 72
+LANE_SMALL_WORD = region_words(LANE_BASE)
+FINAL_SHIFTS = 3
+
+
+def final_shift(model, samples, n, base, stride):
+    table_a, table_b = model.twiddle_tables(n, base, stride)
+    banks = model.load_buffer(samples, n)
+    _, peak = model.run_engine(banks, n, model.arith.peak_of(samples), table_a, table_b, base, stride,
+                               model.DEFAULT_TIMING)
+    return model.arith.final_normalization(peak)[0]
+
+
+def lanes_library(model, rng):
+    vectors = VectorFile(model, "dftp_lanes.vec", "blocks that every lane transforms")
+    vectors.region(9, 0, LANE_BASE)
+    vectors.region(9, LANE_SMALL_WORD, LANE_SMALL)
+    for kind in ("full", "tone", "full", "extreme"):
+        vectors.block(stimulus(rng, LANE_BASE, kind), 0, 1)
+    for kind in ("full", "low", "tone", "extreme"):
+        vectors.block(stimulus(rng, LANE_SMALL, kind), LANE_SMALL_WORD, 1)
+
+    # 12-point blocks on the 960-point region, two for each final shift in turn.
+    # Random input reaches final shifts 0 to 2 only.
+    stride = LANE_BASE // 12
+    for index in range(2 * FINAL_SHIFTS):
+        while True:
+            samples = stimulus(rng, 12, rng.choice(("full", "low", "tiny", "impulse")))
+            if final_shift(model, samples, 12, 0, stride) == index % FINAL_SHIFTS:
+                break
+        vectors.block(samples, 0, stride)
+    return vectors
+
+
+# ----------------------------------------------------------------------------
 # Workload
 # ----------------------------------------------------------------------------
 
@@ -448,6 +487,7 @@ def main():
         contention_run(model, rng),
         blocks_library(model, rng, random.Random(args.seed + 1)),
         workload_run(model, rng, args.symbols, args.full_symbols),
+        lanes_library(model, random.Random(args.seed + 2)),
     ]
     for vectors in runs:
         path = vectors.write(args.out)

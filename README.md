@@ -40,9 +40,10 @@ runs are described in `runs/`.
 
 The lane holds 2.3 times the planned cells, most of them in the processing element's four
 complex multipliers, so the lane outline is 180.0 x 158.8 um and the top 774.7 x 367.7 um.
-The bench covers 99.5% of the RTL's lines and 99.1% of its branches. The mutation check
-catches 25 of 30 mutants over all modules, one short of its bar, and 14 of 20 in control
-logic.
+The bench covers 99.5% of the RTL's lines and 99.1% of its branches (before its eleventh run
+was added). The mutation check at the top catches 27 of 30 mutants over all modules (bar 26)
+and 16 of 20 in control logic (bar 14). The eleven bench runs take about 37 s together,
+close to their limit of 40 s.
 
 ## Test
 
