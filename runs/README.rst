@@ -26,7 +26,7 @@ T2    2026-12-21  top    placed      +9.6      0       -7.3       --        --  
 T3    2026-12-21  top    placed      -1.6      -1.6    -7.2       --        --     234,338   4555f48      top_trial_placement.rst
 M1    2026-12-21  top    mutants     --        --      --         --        --     --        3988845      mutation_bench_mismatch.rst
 M2    2026-12-21  top    mutants     --        --      --         --        --     --        ff9d638      mutation_bench_mismatch.rst
-M3    2026-12-21  top    mutants     --        --      --         --        --     --        uncommitted  mutation_bench_mismatch.rst
+M3    2026-12-21  top    mutants     --        --      --         --        --     --        8daa72d      mutation_bench_mismatch.rst
 ====  ==========  =====  ==========  ========  ======  =========  ========  =====  ========  ===========  ==========================
 
 (1) Global routing without the clock net, which has no tree yet.
