@@ -42,8 +42,8 @@ The lane holds 2.3 times the planned cells, most of them in the processing eleme
 complex multipliers, so the lane outline is 180.0 x 158.8 um and the top 774.7 x 367.7 um.
 The bench covers 99.5% of the RTL's lines and 99.1% of its branches (before its eleventh run
 was added). The mutation check at the top catches 27 of 30 mutants over all modules (bar 26)
-and 16 of 20 in control logic (bar 14). The eleven bench runs take about 37 s together,
-close to their limit of 40 s.
+and 16 of 20 in control logic (bar 14), and passes (commit 8daa72d). The eleven bench runs
+take about 37 s together, close to their limit of 40 s.
 
 ## Test
 
@@ -54,9 +54,10 @@ CI runs `.ci/run`, which calls one command from the repository root:
 It runs `signoff run --only lock,design,bench` on both levels, the mutation check at the top,
 the reference model's checks, the latency and four-state reset simulations, the lane flow
 through placement, `signoff run --early` on both levels and the floorplan and scan checks.
-Only a whole `signoff run` that ends in SIGNOFF PASS counts as sign-off. Timed in parts, the
-steps without the mutation check take about 40 minutes from a clean checkout on four cores,
-most of it the lane flow, and the mutation check about 21 minutes on six.
+Only a whole `signoff run` that ends in SIGNOFF PASS counts as sign-off. A clean clone of
+commit 11aa4bb passed `.ci/run` with an empty HOME in 54 minutes on six cores, of which the
+mutation check took 23 and the lane flow most of the rest, so CI is well above its 20-minute
+aim.
 
 ## Tools
 
