@@ -83,15 +83,60 @@ lane-place: $(LANE_BUILD)/4_placed.odb $(LANE_BUILD)/placed.png
 $(LANE_BUILD)/4_1_global_place.odb: $(LANE_BUILD)/3_pdn.odb $(LANE_FLOW)/global_place.tcl $(LANE_SDC)
 	$(call lane_stage,global_place)
 
-$(LANE_BUILD)/4_2_repair.odb: $(LANE_BUILD)/4_1_global_place.odb $(LANE_FLOW)/repair.tcl $(LANE_SDC)
+$(LANE_BUILD)/4_2_scan_chains.odb: $(LANE_BUILD)/4_1_global_place.odb $(LANE_FLOW)/scan_chains.tcl
+	$(call lane_stage,scan_chains)
+
+$(LANE_BUILD)/4_3_repair.odb: $(LANE_BUILD)/4_2_scan_chains.odb $(LANE_FLOW)/repair.tcl $(LANE_SDC)
 	$(call lane_stage,repair)
 
-$(LANE_BUILD)/4_placed.odb: $(LANE_BUILD)/4_2_repair.odb $(LANE_FLOW)/detail_place.tcl $(LANE_SDC)
+$(LANE_BUILD)/4_placed.odb: $(LANE_BUILD)/4_3_repair.odb $(LANE_FLOW)/detail_place.tcl $(LANE_SDC)
 	$(call lane_stage,detail_place)
 
 $(LANE_BUILD)/placed.png: $(LANE_BUILD)/4_placed.odb $(LANE_FLOW)/picture.tcl $(LANE_FLOW)/picture.py
 	$(call lane_stage,picture)
 	klayout -zz -rd boxes_file=$(LANE_BUILD)/placed_boxes.txt -rd png_file=$@ -r $(LANE_FLOW)/picture.py
+
+# ----------------------------------------------------------------------------
+# Clock tree and routing
+# ----------------------------------------------------------------------------
+
+.PHONY: lane-cts lane-route lane-final lane-gds
+
+lane-cts:   $(LANE_BUILD)/5_1_cts.odb
+lane-route: $(LANE_BUILD)/5_3_route.odb
+lane-final: $(LANE_BUILD)/6_final.odb
+lane-gds:   $(LANE_BUILD)/6_final.gds
+
+LANE_REPAIR_TCL := $(LANE_FLOW)/load.tcl $(LANE_FLOW)/constraints.tcl
+
+$(LANE_BUILD)/5_1_cts.odb: $(LANE_BUILD)/4_placed.odb $(LANE_FLOW)/cts.tcl $(LANE_REPAIR_TCL) $(LANE_SDC)
+	$(call lane_stage,cts)
+
+$(LANE_BUILD)/5_2_global_route.odb: $(LANE_BUILD)/5_1_cts.odb $(LANE_FLOW)/global_route.tcl $(LANE_REPAIR_TCL) $(LANE_SDC)
+	$(call lane_stage,global_route)
+
+$(LANE_BUILD)/5_3_route.odb: $(LANE_BUILD)/5_2_global_route.odb $(LANE_FLOW)/detail_route.tcl
+	$(call lane_stage,detail_route)
+
+$(LANE_BUILD)/6_final.odb: $(LANE_BUILD)/5_3_route.odb $(LANE_FLOW)/final.tcl
+	$(call lane_stage,final)
+
+# GDS from the final DEF, with the cell layouts of the three Vt flavours. The
+# SRAMs have no layout in the platform and stay empty, as their LEF allows.
+LANE_GDS_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+                 $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                 $(foreach macro,fakeram7_128x64 fakeram_256x64 fakeram7_256x32,$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
+LANE_GDS_CELLS := $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(LANE_BUILD)/6_final.gds: $(LANE_BUILD)/6_final.odb
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --output $(LANE_BUILD)/klayout.lyt \
+	  --lef-files $(LANE_GDS_LEFS) --reference-dir $(abspath $(LANE_BUILD))
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=dftp_lane \
+	  -rd in_def=$(LANE_BUILD)/6_final.def -rd in_files="$(LANE_GDS_CELLS)" \
+	  -rd seal_file="" -rd out_file=$@ -rd tech_file=$(LANE_BUILD)/klayout.lyt \
+	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(LANE_BUILD)/logs/gds.log 2>&1 \
+	  || (tail -20 $(LANE_BUILD)/logs/gds.log; exit 1)
 
 # ----------------------------------------------------------------------------
 # Abstract views for the top, one session a corner
@@ -102,10 +147,19 @@ LANE_VIEW_FILES = $(LANE_VIEWS)/$(LANE_VIEW).lef \
 
 lane-views: $(LANE_VIEW_FILES)
 
-$(LANE_VIEWS)/$(LANE_VIEW)_%.lib: $(LANE_BUILD)/4_placed.odb $(LANE_FLOW)/views.tcl constraints/dftp_lane_func.sdc
+$(LANE_VIEWS)/$(LANE_VIEW)_%.lib: $(LANE_BUILD)/6_final.odb $(LANE_FLOW)/views.tcl constraints/dftp_lane_func.sdc
 	$(call lane_stage,views,LANE_CORNER=$(shell echo $* | tr a-z A-Z) LANE_VIEWS=$(abspath $(LANE_VIEWS)) LANE_VIEW_NAME=$(LANE_VIEW),_$*)
 
 $(LANE_VIEWS)/$(LANE_VIEW).lef: $(LANE_VIEWS)/$(LANE_VIEW)_ss.lib
+
+# Views of the placed lane, with estimated wires, let CI build the top
+# without routing the lane.
+LANE_PLACED_VIEWS := $(LANE_BUILD)/views_placed
+
+$(LANE_PLACED_VIEWS)/$(LANE_VIEW)_%.lib: $(LANE_BUILD)/4_placed.odb $(LANE_FLOW)/views.tcl constraints/dftp_lane_func.sdc
+	$(call lane_stage,views,LANE_CORNER=$(shell echo $* | tr a-z A-Z) LANE_VIEW_DB=$(abspath $<) LANE_VIEWS=$(abspath $(LANE_PLACED_VIEWS)) LANE_VIEW_NAME=$(LANE_VIEW),_placed_$*)
+
+$(LANE_PLACED_VIEWS)/$(LANE_VIEW).lef: $(LANE_PLACED_VIEWS)/$(LANE_VIEW)_ss.lib
 
 # ----------------------------------------------------------------------------
 # Checks

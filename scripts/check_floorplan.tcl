@@ -26,6 +26,7 @@ set levels {
     supply_layer  M6
     scan_cells    {SDFH*}
     plain_flops   {DFFHQN* DFFHQx4*}
+    chains        8
     edges {
       west  {sym_*}
       east  {rdo_*}
@@ -268,6 +269,58 @@ foreach inst [$block getInsts] {
   }
 }
 result [expr {$scan_flops > 0 && $plain_flops == 0}] "$scan_flops scan flops, $plain_flops flops without scan"
+
+# Chains: each scan_out traced back over SI pins to its own scan_in, every
+# scan flop on exactly one chain, and the chains within one flop of equal
+if {[dict exists $target chains]} {
+  set chains [dict get $target chains]
+  set on_chain {}
+  set lengths {}
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set out [$block findBTerm "scan_out\[$chain\]"]
+    set in  [$block findBTerm "scan_in\[$chain\]"]
+    if {$out eq "NULL" || $in eq "NULL"} {
+      result 0 "chain $chain: no scan_in or scan_out port"
+      continue
+    }
+    set net [$out getNet]
+    set length 0
+    set reached 0
+    while {$net ne "NULL" && $length <= $scan_flops} {
+      if {[lsearch -exact [$net getBTerms] $in] >= 0} {
+        set reached 1
+        break
+      }
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        break
+      }
+      set inst [$driver getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match SDFH* $master]} {
+        dict incr on_chain [$inst getName]
+        incr length
+        set net [[$inst findITerm SI] getNet]
+      } elseif {[string match {BUF*} $master] || [string match {HB*} $master] || [string match {DLL*} $master]} {
+        set net [[$inst findITerm [expr {[string match DLL* $master] ? "D" : "A"}]] getNet]
+      } else {
+        break
+      }
+    }
+    result $reached "chain $chain: $length scan flops from scan_out\[$chain\] back to scan_in\[$chain\]"
+    lappend lengths $length
+  }
+  set twice 0
+  dict for {name count} $on_chain {
+    if {$count > 1} { incr twice }
+  }
+  result [expr {[dict size $on_chain] == $scan_flops && $twice == 0}] \
+    "[dict size $on_chain] of $scan_flops scan flops on a chain, $twice on more than one"
+  if {[llength $lengths]} {
+    set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
+    result [expr {$spread <= 1}] "chain lengths differ by $spread flops"
+  }
+}
 
 puts [expr {$failures ? "check_floorplan $level: $failures failed" : "check_floorplan $level: all passed"}]
 exit [expr {$failures ? 1 : 0}]

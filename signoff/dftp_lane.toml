@@ -5,6 +5,9 @@
 include = "signoff/dftp_lane.limits.toml"
 design  = "designs/dftp_lane.json"
 
+# The lane's bench is the top's, with all eight lanes simulated.
+patience = 4
+
 [files]
 synth = "build/dftp_lane/1_synth.v"
 odb   = "build/dftp_lane/6_final.odb"

@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 
 source $::env(LANE_ROOT)/flow/dftp_lane/load.tcl
-read_db $build/4_2_repair.odb
+read_db $build/4_3_repair.odb
 source $platform/setRC.tcl
 read_sdc $::env(LANE_ROOT)/constraints/dftp_lane_func.sdc
 set_routing_layers -signal $layers -clock $layers

@@ -20,13 +20,20 @@ if {[info exists lane_read_lef]} {
   }
 }
 
-# Timing views
+# Timing views: one corner, or with lane_corners set, every corner it names
+# in a multi-corner session
 source $platform/liberty_suppressions.tcl
-foreach vt {LVT RVT SLVT} {
-  foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_${corner}_nldm_2*.lib*]] {
-    read_liberty $lib
-  }
+if {[info exists lane_corners]} {
+  define_corners {*}[string tolower $lane_corners]
 }
-foreach macro $macros {
-  read_liberty $platform/lib/NLDM/$macro.lib
+foreach lib_corner [expr {[info exists lane_corners] ? $lane_corners : [list $corner]}] {
+  set corner_flag [expr {[info exists lane_corners] ? [list -corner [string tolower $lib_corner]] : {}}]
+  foreach vt {LVT RVT SLVT} {
+    foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_${lib_corner}_nldm_2\[0-2\]*.lib*]] {
+      read_liberty {*}$corner_flag $lib
+    }
+  }
+  foreach macro $macros {
+    read_liberty {*}$corner_flag $platform/lib/NLDM/$macro.lib
+  }
 }

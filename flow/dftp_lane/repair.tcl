@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 
 source $::env(LANE_ROOT)/flow/dftp_lane/load.tcl
-read_db $build/4_1_global_place.odb
+read_db $build/4_2_scan_chains.odb
 source $platform/setRC.tcl
 read_sdc $::env(LANE_ROOT)/constraints/dftp_lane_func.sdc
 
@@ -28,4 +28,4 @@ repair_design -slew_margin 20 -cap_margin 20
 
 report_worst_slack -max
 report_tns
-write_db $build/4_2_repair.odb
+write_db $build/4_3_repair.odb

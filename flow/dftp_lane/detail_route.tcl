@@ -1,0 +1,34 @@
+# ----------------------------------------------------------------------------
+# detail_route.tcl : filler and decaps, then detailed route
+# ----------------------------------------------------------------------------
+
+source $::env(LANE_ROOT)/flow/dftp_lane/load.tcl
+read_db $build/5_2_global_route.odb
+read_guides $build/5_2_route.guide
+set_routing_layers -signal $layers -clock M4-M6
+set reports $build/reports
+file mkdir $reports
+
+# Decaps and filler go in ahead of the router, because decaps added to a
+# routed block can break spacing to its wires. Decaps come first, so that the
+# gaps take as much decoupling as fits.
+# Every Vt flavour is offered, because each row takes the flavour of its
+# neighbours' implant.
+set fillers {}
+foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+  foreach vt {L R SL} {
+    lappend fillers ${cell}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fillers
+check_placement
+global_connect
+
+detailed_route \
+  -output_drc $reports/5_3_route_drc.rpt -drc_report_iter_step 5 -verbose 1
+
+# The ASAP7 technology LEF has no antenna rules, so this report stays empty
+# and no diodes are inserted.
+check_antennas -report_file $reports/5_3_antennas.rpt
+
+write_db $build/5_3_route.odb
