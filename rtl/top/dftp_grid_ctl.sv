@@ -258,15 +258,13 @@ module dftp_grid_ctl (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      grant_q          <= '0;
-      rdo_bcast_q      <= 1'b0;
-      lane_grant_q     <= '0;
-      lane_rdo_start_q <= '0;
+      grant_q      <= '0;
+      rdo_bcast_q  <= 1'b0;
+      lane_grant_q <= '0;
     end else begin
-      grant_q          <= lane_grant_now;
-      rdo_bcast_q      <= accept_q;
-      lane_grant_q     <= grant_q;
-      lane_rdo_start_q <= {8{rdo_bcast_q}};
+      grant_q      <= lane_grant_now;
+      rdo_bcast_q  <= accept_q;
+      lane_grant_q <= grant_q;
     end
   end
 
@@ -275,7 +273,25 @@ module dftp_grid_ctl (
     rdo_buffer_q        <= read_ptr_q;
     rdo_bcast_buffer_q  <= rdo_buffer_q;
     lane_grant_buffer_q <= grant_buffer_q;
-    lane_rdo_buffer_q   <= {8{rdo_bcast_buffer_q}};
+  end
+
+  // Synthesis merges equal registers, so each lane's copy of the readout
+  // start and buffer is kept in a block of its own. The copies can then be
+  // placed beside their lanes.
+  for (genvar l = 0; l < 8; l++) begin : g_rdo_copy
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        lane_rdo_start_q[l] <= 1'b0;
+      end else begin
+        lane_rdo_start_q[l] <= rdo_bcast_q;
+      end
+    end
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      lane_rdo_buffer_q[l] <= rdo_bcast_buffer_q;
+    end
   end
 
   assign lane_grant        = lane_grant_q;

@@ -42,6 +42,13 @@ module dftp_stream_channel #(
   logic [CREDIT_WIDTH-1:0] credit_count_q;
   logic                    credit_any;
   logic                    credit_spare;
+  logic [CREDIT_WIDTH-1:0] count_taken;
+  logic [CREDIT_WIDTH-1:0] count_idle;
+  logic [CREDIT_WIDTH-1:0] count_valid;
+  logic [CREDIT_WIDTH-1:0] count_next;
+  logic                    ready_idle;
+  logic                    ready_valid;
+  logic                    ready_next;
 
   // ---------------------------------------------------------------------------
   // Port registers
@@ -67,10 +74,20 @@ module dftp_stream_channel #(
   // Credit counter
   // ---------------------------------------------------------------------------
 
-  // The ready term uses flags decoded from the registered count, so that
-  // sym_valid meets only the last two gates before the ready register.
   assign credit_any   = (credit_count_q != '0);
   assign credit_spare = (credit_count_q > CREDIT_WIDTH'(1));
+
+  // Both next counts and both next ready values are formed from registers,
+  // and sym_valid only selects between them. The port input then meets one
+  // multiplexer ahead of the counter and ready registers.
+  assign count_taken = credit_west_q ? credit_count_q : credit_count_q - 1'b1;
+  assign count_idle  = credit_west_q ? credit_count_q + 1'b1 : credit_count_q;
+  assign count_valid = ready_q ? count_taken : count_idle;
+  assign count_next  = sym_valid ? count_valid : count_idle;
+
+  assign ready_idle  = lane_ready_q & (credit_west_q | credit_any);
+  assign ready_valid = lane_ready_q & (credit_west_q | credit_spare | (credit_any & ~ready_q));
+  assign ready_next  = sym_valid ? ready_valid : ready_idle;
 
   // The counter starts empty. The lane returns one credit pulse for every
   // entry of its input queue once its grid clearing has ended.
@@ -80,13 +97,9 @@ module dftp_stream_channel #(
       ready_q        <= 1'b0;
       lane_ready_q   <= 1'b0;
     end else begin
-      lane_ready_q <= lane_ready;
-      case ({take, credit_west_q})
-        2'b10:   credit_count_q <= credit_count_q - 1'b1;
-        2'b01:   credit_count_q <= credit_count_q + 1'b1;
-        default: credit_count_q <= credit_count_q;
-      endcase
-      ready_q <= lane_ready_q & (credit_west_q | credit_spare | (credit_any & ~take));
+      lane_ready_q   <= lane_ready;
+      credit_count_q <= count_next;
+      ready_q        <= ready_next;
     end
   end
 

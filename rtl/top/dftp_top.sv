@@ -39,11 +39,21 @@ module dftp_top (
   localparam int XBAR_QUEUE_DEPTH  = 10;
   localparam int RESET_HOLD_CYCLES = 8;
 
+  // Regions of the top logic, each reset from a register of its own
+  localparam int RESET_WEST_LOWER = 0;
+  localparam int RESET_WEST_UPPER = 1;
+  localparam int RESET_XBAR       = 2;
+  localparam int RESET_GRID       = 3;
+  localparam int RESET_READOUT    = 4;
+  localparam int RESET_REGISTER   = 5;
+  localparam int RESET_REGIONS    = 6;
+
   logic                          core_rst_sync_n;
   logic                          lane_rst_stage_q;
   logic [7:0]                    lane_rst_q;
-  logic [RESET_HOLD_CYCLES-1:0]  reset_hold_q;
-  logic                          top_rst_n;
+  logic [RESET_HOLD_CYCLES-2:0]  reset_hold_q;
+  logic [RESET_REGIONS-1:0]      top_rst_q;
+  logic [RESET_REGIONS-1:0]      top_rst_n;
   logic                          reg_rst_n;
 
   logic [7:0]                    lane_sym_valid;
@@ -120,7 +130,15 @@ module dftp_top (
 
   always_ff @(posedge clk) begin
     lane_rst_stage_q <= core_rst_sync_n;
-    lane_rst_q       <= {8{lane_rst_stage_q}};
+  end
+
+  // Each lane has its own reset register, kept apart from the other seven in
+  // synthesis so that it can be placed beside its lane.
+  for (genvar l = 0; l < 8; l++) begin : g_lane_rst
+    (* keep *)
+    always_ff @(posedge clk) begin
+      lane_rst_q[l] <= lane_rst_stage_q;
+    end
   end
 
   // The top logic enters reset with the lanes but leaves it several cycles
@@ -130,11 +148,25 @@ module dftp_top (
     if (!core_rst_sync_n) begin
       reset_hold_q <= '0;
     end else begin
-      reset_hold_q <= {reset_hold_q[RESET_HOLD_CYCLES-2:0], 1'b1};
+      reset_hold_q <= {reset_hold_q[RESET_HOLD_CYCLES-3:0], 1'b1};
     end
   end
 
-  assign top_rst_n = reset_hold_q[RESET_HOLD_CYCLES-1] | scan_mode;
+  // The last stage of the hold count is one register for each region, so
+  // that no single flop drives the reset of the whole top. Every copy enters
+  // and leaves reset in the same cycle as the others.
+  for (genvar r = 0; r < RESET_REGIONS; r++) begin : g_top_rst
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!core_rst_sync_n) begin
+        top_rst_q[r] <= 1'b0;
+      end else begin
+        top_rst_q[r] <= reset_hold_q[RESET_HOLD_CYCLES-2];
+      end
+    end
+
+    assign top_rst_n[r] = top_rst_q[r] | scan_mode;
+  end
 
   // ---------------------------------------------------------------------------
   // West stream pipeline
@@ -145,7 +177,7 @@ module dftp_top (
       .CREDIT_LIMIT (STREAM_CREDITS)
     ) u_channel (
       .clk             (clk),
-      .rst_n           (top_rst_n),
+      .rst_n           (top_rst_n[l < 4 ? RESET_WEST_LOWER : RESET_WEST_UPPER]),
       .sym_valid       (sym_valid[l]),
       .sym_ready       (sym_ready[l]),
       .sym_last        (sym_last[l]),
@@ -166,7 +198,7 @@ module dftp_top (
     .QUEUE_DEPTH (XBAR_QUEUE_DEPTH)
   ) u_xbar (
     .clk            (clk),
-    .rst_n          (top_rst_n),
+    .rst_n          (top_rst_n[RESET_XBAR]),
     .scan_en        (scan_en),
     .tx_valid       (lane_xbar_tx_valid),
     .tx_dest        (lane_xbar_tx_dest),
@@ -183,7 +215,7 @@ module dftp_top (
 
   dftp_grid_ctl u_grid_ctl (
     .clk               (clk),
-    .rst_n             (top_rst_n),
+    .rst_n             (top_rst_n[RESET_GRID]),
     .ifft_req          (ifft_req),
     .grid_avail        (grid_avail),
     .readout_last      (readout_last),
@@ -203,7 +235,7 @@ module dftp_top (
 
   dftp_readout u_readout (
     .clk            (clk),
-    .rst_n          (top_rst_n),
+    .rst_n          (top_rst_n[RESET_READOUT]),
     .lane_rdo_valid (lane_rdo_valid),
     .lane_rdo_data  (lane_rdo_data),
     .grid_valid     (grid_valid),
@@ -237,7 +269,7 @@ module dftp_top (
 
   dftp_reg_core u_reg_core (
     .clk           (clk),
-    .rst_n         (top_rst_n),
+    .rst_n         (top_rst_n[RESET_REGISTER]),
     .scan_en       (scan_en),
     .host_req      (host_req),
     .host_we       (host_we),
@@ -260,7 +292,7 @@ module dftp_top (
 
   dftp_cfg_bus u_cfg_bus (
     .clk       (clk),
-    .rst_n     (top_rst_n),
+    .rst_n     (top_rst_n[RESET_REGISTER]),
     .scan_en   (scan_en),
     .issue     (bus_issue),
     .we        (bus_we),
