@@ -72,8 +72,8 @@ of each macro in die coordinates for the current outline.
 =================================  =====================  ======  ========  ===================
 Macros                             Master                 Orient  x (um)    y (um)
 =================================  =====================  ======  ========  ===================
-Buffer 0, banks 0 to 3             ``fakeram7_128x64``    MY      2.160     66.960 to 2.160
-Buffer 1, banks 0 to 3             ``fakeram7_128x64``    R0      107.716   66.960 to 2.160
+Buffer 0, banks 0 to 3             ``fakeram7_128x64``    MY      2.160     68.580 to 2.160
+Buffer 1, banks 0 to 3             ``fakeram7_128x64``    R0      107.716   68.580 to 2.160
 Twiddle table A                    ``fakeram_256x64``     MY      41.578    2.160
 Twiddle table B                    ``fakeram_256x64``     R0      68.298    2.160
 Grid bank 0                        ``fakeram7_256x32``    MY      124.436   114.624
@@ -84,8 +84,10 @@ Grid bank 3                        ``fakeram7_256x32``    R0      169.516   114.
 
 The data banks of a buffer run from bank 0 at the north to bank 3 at the south.
 
-Each data column is a stack of four abutted banks, 86.4 um tall, flush with the south edge of
-the core. The west column is flush with the west edge and the east column stands directly west
+Each data column is a stack of four banks, 88.02 um tall, flush with the south edge of the
+core. The banks stand 0.54 um (two rows) apart, because the ``rd_out[0]`` pin lies 48 nm above
+a bank's lower edge. With abutted banks the router left six spacing markers on M4, one at each
+of those pins, between the wire into the pin and the obstruction of the bank below. The west column is flush with the west edge and the east column stands directly west
 of the grid banks, so that the processing element has a channel of 88.8 um between the pins of
 the two columns. Buffer 0 lies in the west column and buffer 1 in the east column, because the
 input writer fills one buffer while the engine works on the other. The twiddle tables stand
@@ -161,11 +163,36 @@ The top reaches the lane's M6 pins from its M7 straps.
 --------
 
 After the floorplan every ``DFFHQN`` flop is replaced by the ``SDFH`` flop of the same drive
-and threshold, with its SE pin on ``scan_en``. Until the chains are stitched by location after
-global placement, each SI pin has a tie cell of its own, so no net spans the lane for a
-placeholder. The enable is constant under case analysis in both modes, so placement
-repair lifts the case while it buffers the scan enable tree. The clock gates are
+and threshold, with its SE pin on ``scan_en``. Until the chains are stitched, each SI pin has a
+tie cell of its own, so no net spans the lane for a placeholder. The clock gates are
 ``ICGx1_ASAP7_75t_R`` instances of the RTL, with SE on ``scan_en``.
+
+The eight chains are stitched by location after global placement. The lane is cut into eight
+vertical stripes of equal flop count, and chain k takes the k-th stripe from the west, to
+follow the order of the scan pins on the north edge. Each chain runs down the west half of its
+stripe and back up the east half, snaking across bands of 2.7 um, so that both of its ends lie
+near the north edge. The stage writes the order of every chain to ``scan_chains.txt`` beside
+the database. The chains on the current netlist are listed below.
+
+=====  ======  ====================================
+Chain  Flops   Ports
+=====  ======  ====================================
+0, 1   1,151   ``scan_in[k]`` to ``scan_out[k]``
+2      1,152   ``scan_in[2]`` to ``scan_out[2]``
+3, 4   1,151   ``scan_in[k]`` to ``scan_out[k]``
+5      1,152   ``scan_in[5]`` to ``scan_out[5]``
+6      1,151   ``scan_in[6]`` to ``scan_out[6]``
+7      1,152   ``scan_in[7]`` to ``scan_out[7]``
+=====  ======  ====================================
+
+The SDFH flops have a QN output only, so every link of a chain inverts. The lane has no
+synchronizer, since its reset arrives synchronous to ``clk`` from the top, and no chain
+changes clock inside the lane. Lockup latches are placed by the top where its chains leave a
+lane.
+
+In the flow, after the clock tree, ``scan_en`` and ``scan_mode`` are freed from their case
+analysis and cut by a false path, so that the paths into the SI pins are timed at the
+functional period and get hold repair. Each sign-off mode sets both pins by case analysis.
 
 1.7 Utilization at placement
 ----------------------------
@@ -175,6 +202,32 @@ figure to lie between 52% and 60%. The outline is derived at 54%, and placement 
 repair buffers (the scan enable tree among them), the per-flop SI ties, which the stitching
 removes, and the taps. On the current netlist these take the figure from 53.8% to 57.0%. A
 figure below 52% means that the outline is larger than the netlist needs.
+
+1.8 Clock tree
+--------------
+
+The tree is built by ``clock_tree_synthesis`` on SLVT buffers (``BUFx4`` to ``BUFx12``), with
+clusters of at most 24 sinks and 40 um, for wires on M5 (``set_wire_rc -clock -layer M5``),
+because the tree is routed on M4 to M6 and the platform's default clock wire is the M1 figure.
+The 14 SRAM clock pins are taken off the clock net before the tree is built, since the tree
+builder would give them a macro tree of their own with a different arrival. Each SRAM then
+gets a ``BUFx4`` of its own beside its clock pin, driven by the net that feeds the leaf buffer
+nearest the pin. A first build that hung the SRAMs directly on the nearest leaf put three grid
+banks on one leaf, whose flops then saw 181 ps of clock slew at SS.
+
+After the tree the SDC is read again, so that the port budgets count from the mean clock
+arrival, and setup and hold are repaired with SS and FF loaded together, with a hold margin of
+12 ps. The hold buffers ``HB1xp67`` to ``HB4xp67`` are freed from the platform's bar on ``xp``
+cells for this. The arrivals measured by ``scripts/clock_report.tcl`` are in the run records.
+
+1.9 Routing
+-----------
+
+Signals are routed on M2 to M6 and the clock on M4 to M6, with the stock global-route
+adjustment of 0.25. Timing is repaired once more on the global-route parasitics. Decaps and
+filler of every threshold flavour are placed before detailed routing, because decaps added to
+a routed block can break spacing to its wires. The ASAP7 technology LEF has no antenna rules,
+so no diodes are inserted and the antenna report stays empty.
 
 2. Lane Port Budgets
 ====================

@@ -100,12 +100,13 @@ $(LANE_BUILD)/placed.png: $(LANE_BUILD)/4_placed.odb $(LANE_FLOW)/picture.tcl $(
 # Clock tree and routing
 # ----------------------------------------------------------------------------
 
-.PHONY: lane-cts lane-route lane-final lane-gds
+.PHONY: lane-cts lane-route lane-final lane-gds lane-picture
 
 lane-cts:   $(LANE_BUILD)/5_1_cts.odb
 lane-route: $(LANE_BUILD)/5_3_route.odb
 lane-final: $(LANE_BUILD)/6_final.odb
 lane-gds:   $(LANE_BUILD)/6_final.gds
+lane-picture: $(LANE_BUILD)/routed.png
 
 LANE_REPAIR_TCL := $(LANE_FLOW)/load.tcl $(LANE_FLOW)/constraints.tcl
 
@@ -120,6 +121,13 @@ $(LANE_BUILD)/5_3_route.odb: $(LANE_BUILD)/5_2_global_route.odb $(LANE_FLOW)/det
 
 $(LANE_BUILD)/6_final.odb: $(LANE_BUILD)/5_3_route.odb $(LANE_FLOW)/final.tcl
 	$(call lane_stage,final)
+
+# Pictures are drawn offscreen by the GUI
+$(LANE_BUILD)/routed.png: $(LANE_BUILD)/6_final.odb $(LANE_FLOW)/routed_picture.tcl
+	$(LANE_ENV) PICTURE_FILE=$(abspath $@) QT_QPA_PLATFORM=offscreen \
+	  openroad -gui -exit -no_init -no_splash $(LANE_FLOW)/routed_picture.tcl > $(LANE_BUILD)/logs/routed_picture.log 2>&1 \
+	  || (tail -20 $(LANE_BUILD)/logs/routed_picture.log; exit 1)
+	test -s $@
 
 # GDS from the final DEF, with the cell layouts of the three Vt flavours. The
 # SRAMs have no layout in the platform and stay empty, as their LEF allows.

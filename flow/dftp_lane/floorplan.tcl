@@ -84,6 +84,7 @@ if {[llength $data_banks] != 8 || [llength $twiddle_banks] != 2 || [llength $gri
 
 set data_width    16.72
 set data_height   21.60
+set data_gap       0.54
 set twiddle_width 16.72
 set grid_width     8.36
 set grid_height   42.00
@@ -107,9 +108,12 @@ foreach name $grid_banks offset {0 1 2 3} channels {0 1 1 2} orient {MY R0 MY R0
 
 # Buffer 0 in the west column (mirrored) and buffer 1 in the east column, bank 0
 # at the top, so that both columns face the processing element between them.
+# The banks of a column stand two rows apart, because rd_out[0] lies 48 nm
+# above a bank's lower edge, and with abutted banks no wire into it could keep
+# its spacing to the obstruction of the bank below.
 set east_column [expr {$grid_left - $data_width}]
 foreach name $data_banks index {0 1 2 3 4 5 6 7} {
-  set y [expr {$core_bottom + (3 - $index % 4) * $data_height}]
+  set y [expr {$core_bottom + (3 - $index % 4) * ($data_height + $data_gap)}]
   if {$index < 4} {
     place_macro -macro_name $name -location [list $core_left $y] -orientation MY
   } else {
