@@ -53,6 +53,16 @@ set_max_delay 813.8 -ignore_clock_latency -from [get_ports {rst_n rst_reg_n}]
 set_false_path -hold                      -from [get_ports {rst_n rst_reg_n}]
 
 # ----------------------------------------------------------------------------
+# Scan paths through the lanes
+# ----------------------------------------------------------------------------
+
+# Each lane's scan_in pin reaches only the SI pin of the first flop of its
+# chain, and scan_en holds every SE pin at 0 in this mode, so no functional
+# path passes it. The lane's timing model cannot carry that case analysis, so
+# the pins are cut here. check_floorplan.tcl proves both facts on the lane.
+set_false_path -to [get_pins u_lane*/scan_in*]
+
+# ----------------------------------------------------------------------------
 # Port budgets
 # ----------------------------------------------------------------------------
 
@@ -78,8 +88,10 @@ set_input_delay  {*}$register_edge -min    0.0 [get_ports {reg_req reg_we reg_ad
 set_output_delay {*}$register_edge -max 5000.0 [get_ports {reg_ack reg_rdata[*]}]
 set_output_delay {*}$register_edge -min    0.0 [get_ports {reg_ack reg_rdata[*]}]
 
-# scan chains, south
+# scan chains, south. In this mode scan_out carries the QN of the last flop
+# of lane 7's chain, which no receiver samples, so its budget only bounds the
+# wire from lane 7 to the south edge.
 set_input_delay  {*}$core_edge -max 330.0 [get_ports {scan_in[*]}]
 set_input_delay  {*}$core_edge -min   0.0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core_edge -max 330.0 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_edge -max 100.0 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_edge -min   0.0 [get_ports {scan_out[*]}]

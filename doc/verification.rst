@@ -303,33 +303,33 @@ The project's own scripts check what sign-off does not measure. Each exits with 
 miss, and on a missing file, a crash or a time-out. Each was seen to fail on the bad input
 listed below.
 
-=====================================  ===============================  =========================================
-Script                                 Checks                           Bad input and result
-=====================================  ===============================  =========================================
-``tests/scan/scan_shift.py``           Shifts a pseudo-random pattern   Lane before stitching (every SI tied
-(``make scan``)                        through every chain of the lane  low): all eight chains fail. Self-test
-                                       and of the top (with the lane    (``--self-test``, one SI tied low in a
-                                       netlist), and compares the lag   copy): chain 0 fails after 576 flops
+=====================================  ==================================  ==========================================
+Script                                 Checks                              Bad input and result
+=====================================  ==================================  ==========================================
+``tests/scan/scan_shift.py``           Shifts a pseudo-random pattern      Lane before stitching (every SI tied
+(``make scan``)                        through every chain of the lane     low): all eight chains fail. Self-test
+                                       and of the top (with the lane       (``--self-test``, one SI tied low in a
+                                       netlist), and compares the lag      copy): chain 0 fails after 576 flops
                                        and polarity with the chain
                                        traced in the netlist
-``scripts/check_floorplan.tcl``        Utilization, halos, macro        Lane before stitching: every chain
-(``make check``)                       orientation, pin edges, layers,  fails, 0 of 9,211 flops on a chain
-                                       full scan, chain continuity and
-                                       balance on the placed database
-``scripts/check_targets.tcl``          Partition utilization (54%),     Bars overridden (utilization 48%,
-(``make targets``)                     channels between lanes (at most  channel 11.5 um, aspect 2.2 to 2.3, SLVT
-                                       12 um), top aspect ratio (1.8 to 5% and 7%) and wrong databases: each
-                                       2.3), SLVT share (at most 35%)   fails
-``scripts/flat_timing.tcl``            Setup at SS, hold at SS and FF   Netlists without SPEF, and a lane
-(``make flat``)                        across both levels from the      netlist that does not link: both fail
+``scripts/check_floorplan.tcl``        Utilization, halos, macro           Lane before stitching: every chain
+(``make check``)                       orientation, pin edges, layers,     fails, 0 of 9,211 flops on a chain,
+                                       full scan, chain continuity and     and no scan_in reaches an SI pin
+                                       balance, scan_in and SE loads
+``scripts/check_targets.tcl``          Partition utilization (54%),        Bars overridden (utilization 48%,
+(``make targets``)                     channels between lanes (at most     channel 11.5 um, aspect 2.2 to 2.3,
+                                       12 um), top aspect ratio (1.8 to    SLVT 5% and 7%) and wrong databases:
+                                       2.3), SLVT share (at most 35%)      each fails
+``scripts/flat_timing.tcl``            Setup at SS, hold at SS and FF      Netlists without SPEF, and a lane
+(``make flat``)                        across both levels from the         netlist that does not link: both fail
                                        sign-off netlists and SPEF
-``scripts/clock_report.tcl``           Insertion delay and skew of the  Reports only, and fails when the clock
-                                       flops, SRAMs and lanes           reaches no flop or the database is
-                                                                        missing
-``tests/latency/run.sh``               Scatter and transform latency    ``--self-test``
-``tests/reset_x/run.sh``               No unknown control output after  ``--self-test``
+``scripts/clock_report.tcl``           Insertion delay and skew of the     Reports only, and fails when the clock
+                                       flops, SRAMs and lanes              reaches no flop or the database is
+                                                                           missing
+``tests/latency/run.sh``               Scatter and transform latency       ``--self-test``
+``tests/reset_x/run.sh``               No unknown control output after     ``--self-test``
                                        reset, four-state (Icarus)
-=====================================  ===============================  =========================================
+=====================================  ==================================  ==========================================
 
 The scan shift simulation counts one cycle for each scan flop. A lockup latch is transparent
 while the clock is low, so it passes the value of the flop before it within the same cycle and

@@ -12,7 +12,8 @@ TOP_CONFIG  := $(TOP_FLOW)/config.mk
 TOP_RTL   := $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/top/*.sv))
 TOP_SDC   := constraints/dftp_top_func.sdc constraints/dftp_top_shift.sdc
 TOP_LANE_DIR   ?= build/dftp_lane/views
-TOP_LANE_VIEWS := $(TOP_LANE_DIR)/dftp_lane.lef $(TOP_LANE_DIR)/dftp_lane_ss.lib
+TOP_LANE_VIEWS := $(TOP_LANE_DIR)/dftp_lane.lef $(TOP_LANE_DIR)/dftp_lane_ss.lib $(TOP_LANE_DIR)/dftp_lane_ff.lib
+TOP_LANE_GDS   ?= build/dftp_lane/6_final.gds
 
 # Yosys maps flops to DFFHQx4 unless barred, and that cell has no scan twin.
 # The platform assigns DONT_USE_CELLS outright, so the list goes on the command line.
@@ -34,7 +35,9 @@ endef
 # Synthesis
 # ----------------------------------------------------------------------------
 
-$(TOP_BUILD)/synth.v: $(TOP_RTL) $(TOP_SDC) $(TOP_CONFIG) $(TOP_LANE_VIEWS)
+# The routed lane keeps the outline and pins of the placed lane, so new lane
+# views redo the top from the clock tree on, not from synthesis.
+$(TOP_BUILD)/synth.v: $(TOP_RTL) $(TOP_SDC) $(TOP_CONFIG) | $(TOP_LANE_VIEWS)
 	@mkdir -p $(TOP_BUILD)
 	rm -rf $(TOP_ORFS)
 	$(MAKE) -C $(FLOW_HOME) --no-print-directory \
@@ -63,27 +66,84 @@ $(TOP_BUILD)/2_4_scan.odb: $(TOP_BUILD)/2_3_pdn.odb $(TOP_FLOW)/scan.tcl
 $(TOP_BUILD)/3_1_place_gp.odb: $(TOP_BUILD)/2_4_scan.odb $(TOP_FLOW)/global_place.tcl $(TOP_SDC)
 	$(call top_stage,global_place)
 
-$(TOP_BUILD)/3_2_repair.odb: $(TOP_BUILD)/3_1_place_gp.odb $(TOP_FLOW)/repair.tcl
+$(TOP_BUILD)/3_2_scan_chains.odb: $(TOP_BUILD)/3_1_place_gp.odb $(TOP_FLOW)/scan_chains.tcl
+	$(call top_stage,scan_chains)
+
+$(TOP_BUILD)/3_3_repair.odb: $(TOP_BUILD)/3_2_scan_chains.odb $(TOP_FLOW)/repair.tcl
 	$(call top_stage,repair)
 
-$(TOP_BUILD)/3_3_place_dp.odb: $(TOP_BUILD)/3_2_repair.odb $(TOP_FLOW)/detail_place.tcl
+$(TOP_BUILD)/3_4_place_dp.odb: $(TOP_BUILD)/3_3_repair.odb $(TOP_FLOW)/detail_place.tcl
 	$(call top_stage,detail_place)
 
-$(TOP_BUILD)/reports/placed_timing.rpt: $(TOP_BUILD)/3_3_place_dp.odb $(TOP_FLOW)/report.tcl
+$(TOP_BUILD)/reports/placed_timing.rpt: $(TOP_BUILD)/3_4_place_dp.odb $(TOP_FLOW)/report.tcl
 	$(call top_stage,report)
 
-$(TOP_BUILD)/placed.png: $(TOP_BUILD)/3_3_place_dp.odb $(TOP_FLOW)/picture.tcl
+# Pictures are drawn offscreen by the GUI
+define top_picture
 	@mkdir -p $(TOP_BUILD)/logs
-	$(TOP_ENV) QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_init -no_splash $(TOP_FLOW)/picture.tcl \
-	  > $(TOP_BUILD)/logs/picture.log 2>&1 || { tail -20 $(TOP_BUILD)/logs/picture.log; exit 1; }
+	$(TOP_ENV) PICTURE_STAGE=$(1) PICTURE_FILE=$(CURDIR)/$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -gui -exit -no_init -no_splash $(TOP_FLOW)/picture.tcl \
+	  > $(TOP_BUILD)/logs/picture_$(1).log 2>&1 || { tail -20 $(TOP_BUILD)/logs/picture_$(1).log; exit 1; }
 	test -s $@
+endef
+
+$(TOP_BUILD)/placed.png: $(TOP_BUILD)/3_4_place_dp.odb $(TOP_FLOW)/picture.tcl
+	$(call top_picture,3_4_place_dp)
+
+# ----------------------------------------------------------------------------
+# Clock trees and routing
+# ----------------------------------------------------------------------------
+
+$(TOP_BUILD)/4_1_cts.odb: $(TOP_BUILD)/3_4_place_dp.odb $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/load.tcl \
+                          $(TOP_SDC) $(TOP_LANE_VIEWS)
+	$(call top_stage,cts)
+
+$(TOP_BUILD)/5_1_global_route.odb: $(TOP_BUILD)/4_1_cts.odb $(TOP_FLOW)/global_route.tcl
+	$(call top_stage,global_route)
+
+$(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/5_1_global_route.odb $(TOP_FLOW)/detail_route.tcl
+	$(call top_stage,detail_route)
+
+$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/5_2_route.odb $(TOP_FLOW)/final.tcl
+	$(call top_stage,final)
+
+$(TOP_BUILD)/routed.png: $(TOP_BUILD)/6_final.odb $(TOP_FLOW)/picture.tcl
+	$(call top_picture,6_final)
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+
+# The lanes come from the lane's own GDS, merged by cell name. Its SRAMs have
+# no layout in the platform and stay empty, as in the lane's GDS.
+TOP_GDS_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+                $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                $(abspath $(TOP_LANE_DIR))/dftp_lane.lef
+TOP_GDS_CELLS := $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+                 $(abspath $(TOP_LANE_GDS))
+
+$(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.odb $(TOP_LANE_GDS)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --output $(TOP_BUILD)/klayout.lyt \
+	  --lef-files $(TOP_GDS_LEFS) --reference-dir $(abspath $(TOP_BUILD))
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=dftp_top \
+	  -rd in_def=$(TOP_BUILD)/6_final.def -rd in_files="$(TOP_GDS_CELLS)" \
+	  -rd seal_file="" -rd out_file=$@ -rd tech_file=$(TOP_BUILD)/klayout.lyt \
+	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(TOP_BUILD)/logs/gds.log 2>&1 \
+	  || { tail -20 $(TOP_BUILD)/logs/gds.log; exit 1; }
 
 .PHONY: top-synth top-floorplan top-place top-report top-picture
-top-synth:     $(TOP_BUILD)/synth.v
-top-floorplan: $(TOP_BUILD)/2_4_scan.odb
-top-place:     $(TOP_BUILD)/3_3_place_dp.odb
-top-report:    $(TOP_BUILD)/reports/placed_timing.rpt
-top-picture:   $(TOP_BUILD)/placed.png
+.PHONY: top-cts top-route top-final top-routed-picture top-gds
+top-synth:          $(TOP_BUILD)/synth.v
+top-floorplan:      $(TOP_BUILD)/2_4_scan.odb
+top-place:          $(TOP_BUILD)/3_4_place_dp.odb
+top-report:         $(TOP_BUILD)/reports/placed_timing.rpt
+top-picture:        $(TOP_BUILD)/placed.png
+top-cts:            $(TOP_BUILD)/4_1_cts.odb
+top-route:          $(TOP_BUILD)/5_2_route.odb
+top-final:          $(TOP_BUILD)/6_final.odb
+top-routed-picture: $(TOP_BUILD)/routed.png
+top-gds:            $(TOP_BUILD)/6_final.gds
 
 .PHONY: top-clean
 top-clean:

@@ -310,6 +310,37 @@ if {[dict exists $target chains]} {
     result $reached "chain $chain: $length scan flops from scan_out\[$chain\] back to scan_in\[$chain\]"
     lappend lengths $length
   }
+  # The top cuts each lane's scan_in in functional mode. That holds only if
+  # scan_in reaches nothing but one SI pin, and every SE pin hangs on
+  # scan_en through buffers alone.
+  proc loads_through_buffers {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[string match BUF* $master] || [string match HB* $master]} {
+        lappend loads {*}[loads_through_buffers [[[$iterm getInst] findITerm Y] getNet]]
+      } else {
+        lappend loads "$master/[[$iterm getMTerm] getName]"
+      }
+    }
+    return $loads
+  }
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set in [$block findBTerm "scan_in\[$chain\]"]
+    if {$in eq "NULL" || [$in getNet] eq "NULL"} {
+      continue
+    }
+    set loads [loads_through_buffers [$in getNet]]
+    result [expr {[llength $loads] == 1 && [string match SDFH*/SI [lindex $loads 0]]}] \
+      "scan_in\[$chain\] reaches only one SI pin: $loads"
+  }
+  set enable_loads [loads_through_buffers [[$block findBTerm scan_en] getNet]]
+  set se_pins [llength [lsearch -all -glob $enable_loads SDFH*/SE]]
+  result [expr {$se_pins == $scan_flops}] "$se_pins of $scan_flops SE pins on scan_en through buffers"
+
   set twice 0
   dict for {name count} $on_chain {
     if {$count > 1} { incr twice }

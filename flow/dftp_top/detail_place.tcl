@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] load.tcl]
-load_stage 3_2_repair
+load_stage 3_3_repair
 read_constraints
 set_parasitics
 
@@ -20,4 +20,4 @@ detailed_placement
 check_placement -verbose
 
 report_worst_slack -max
-save_stage 3_3_place_dp
+save_stage 3_4_place_dp

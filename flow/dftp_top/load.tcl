@@ -8,16 +8,25 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 set views    $::env(LANE_VIEW_DIR)
 
 # ----------------------------------------------------------------------------
-# Slow corner timing views
+# Timing views
 # ----------------------------------------------------------------------------
 
+# The slow corner alone, or with top_corners set before this file is read,
+# each corner it names in one multi-corner session
 source $platform/liberty_suppressions.tcl
-foreach vt {L R SL} {
-  foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}VT_SS_nldm_*.lib*]] {
-    read_liberty $lib
-  }
+if {[info exists top_corners]} {
+  define_corners {*}$top_corners
 }
-read_liberty $views/dftp_lane_ss.lib
+foreach corner [expr {[info exists top_corners] ? $top_corners : {ss}}] {
+  set corner_flag [expr {[info exists top_corners] ? [list -corner $corner] : {}}]
+  set lib_corner  [string toupper $corner]
+  foreach vt {L R SL} {
+    foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}VT_${lib_corner}_nldm_2\[12\]*.lib*]] {
+      read_liberty {*}$corner_flag $lib
+    }
+  }
+  read_liberty {*}$corner_flag $views/dftp_lane_$corner.lib
+}
 
 # ----------------------------------------------------------------------------
 # Stage databases
@@ -48,6 +57,19 @@ proc save_stage {name} {
 proc read_constraints {} {
   global project
   read_sdc $project/constraints/dftp_top_func.sdc
+}
+
+# After the tree the port budgets count from the mean clock arrival, so the
+# SDC is read again. Scan enable and test mode are freed here, in the flow
+# only, so that the shift paths into the SI pins are timed and get hold
+# repair. Each sign-off mode holds both by case analysis.
+proc read_built_constraints {} {
+  global project
+  set ::clock_tree_built 1
+  read_sdc $project/constraints/dftp_top_func.sdc
+  set_propagated_clock [all_clocks]
+  unset_case_analysis [get_ports {scan_en scan_mode}]
+  set_false_path -from [get_ports {scan_en scan_mode}]
 }
 
 # ----------------------------------------------------------------------------

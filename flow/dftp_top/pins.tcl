@@ -128,6 +128,28 @@ proc strip_group {name x_low x_high pins members} {
     error "$name holds no register"
   }
 
+  # The gate that drives a register's D pin joins the strip when the
+  # register is its only load. Left free, it follows the register's other
+  # inputs into the spine, and a late port input then crosses the die twice
+  # (ifft_req into grid_avail_q missed so by 460 ps).
+  foreach inst [$group getInsts] {
+    set data [$inst findITerm D]
+    if {$data eq "NULL" || [$data getNet] eq "NULL"} {
+      continue
+    }
+    set net [$data getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [llength [$net getITerms]] != 2} {
+      continue
+    }
+    set gate [$driver getInst]
+    set master [$gate getMaster]
+    if {[$gate getGroup] eq "NULL" && ![$master isBlock] && ![$master isSequential]} {
+      $group addInst $gate
+      incr count
+    }
+  }
+
   # An inverter that turns a flop's QN into an output port joins the strip
   # too, or it follows the flop's other loads into the spine.
   foreach pin $pins {

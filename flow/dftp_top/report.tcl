@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] load.tcl]
-load_stage 3_3_place_dp
+load_stage 3_4_place_dp
 read_constraints
 set_parasitics
 estimate_parasitics -placement

@@ -1,0 +1,103 @@
+# ----------------------------------------------------------------------------
+# cts.tcl : clock trees, then setup and hold repair at SS and FF
+# ----------------------------------------------------------------------------
+
+set top_corners {ss ff}
+source [file join [file dirname [info script]] load.tcl]
+load_stage 3_4_place_dp
+read_constraints
+set_parasitics
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Clock trees
+# ----------------------------------------------------------------------------
+
+# The platform's clock wire estimate is the M1 figure. The trees are routed
+# on M4 to M7, so they are built for M5.
+set_wire_rc -clock -layer M5
+
+# The lanes' clk pins are sinks of the macro tree. Their Liberty gives the
+# lane's own insertion delay, which the builder adds to the pin arrival when
+# it balances the lanes against the top's registers.
+clock_tree_synthesis \
+  -root_buf  BUFx12_ASAP7_75t_SL \
+  -buf_list  {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} \
+  -sink_clustering_enable \
+  -sink_clustering_size 24 \
+  -sink_clustering_max_diameter 40 \
+  -repair_clock_nets
+
+# ----------------------------------------------------------------------------
+# Repair on the built trees
+# ----------------------------------------------------------------------------
+
+read_built_constraints
+estimate_parasitics -placement
+report_clock_skew -digits 1
+
+repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_pin_swap
+repair_timing -hold -hold_margin 10 -max_buffer_percent 20
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+save_stage 4_1_cts
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+set reports $build/reports
+file mkdir $reports
+
+proc report_to {file body} {
+  sta::redirect_file_begin $file
+  uplevel 1 $body
+  sta::redirect_file_end
+}
+
+# Skew with the lanes' own insertion delay counted in, so that the lane
+# pins compare with the top's port registers
+report_to $reports/4_clock.rpt {
+  foreach corner {ss ff} {
+    puts "==== $corner"
+    report_clock_latency -scenes $corner -include_internal_latency -digits 1
+    report_clock_skew -scenes $corner -digits 1
+    report_clock_skew -scenes $corner -include_internal_latency -digits 1
+  }
+}
+
+report_to $reports/4_cts_slack.rpt {
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -max -digits 1
+  foreach corner {ss ff} {
+    puts "==== $corner"
+    report_checks -path_delay max -scenes $corner -format slack_only -digits 1
+    report_checks -path_delay min -scenes $corner -format slack_only -digits 1
+  }
+}
+
+report_to $reports/4_cts_lanes.rpt {
+  puts "==== into the lanes, setup at ss"
+  report_checks -path_delay max -scenes ss -to [get_pins u_lane*/*] -group_path_count 5 \
+    -format full_clock_expanded -digits 1
+  puts "==== from the lanes, setup at ss"
+  report_checks -path_delay max -scenes ss -from [get_pins u_lane*/*] -group_path_count 5 \
+    -format full_clock_expanded -digits 1
+  puts "==== into the lanes, hold at ff"
+  report_checks -path_delay min -scenes ff -to [get_pins u_lane*/*] -group_path_count 5 \
+    -format full_clock_expanded -digits 1
+  puts "==== from the lanes, hold at ff"
+  report_checks -path_delay min -scenes ff -from [get_pins u_lane*/*] -group_path_count 5 \
+    -format full_clock_expanded -digits 1
+}
+
+report_to $reports/4_cts_paths.rpt {
+  report_checks -path_delay max -scenes ss -group_path_count 10 -format full_clock_expanded -digits 1
+  report_checks -path_delay min -scenes ff -group_path_count 10 -format full_clock_expanded -digits 1
+}
+report_design_area
