@@ -20,9 +20,9 @@ include flow/top.mk
 
 all: lane top
 
-lane: lane-gds lane-views
+lane: lane-gds lane-views lane-picture
 
-top: top-place top-report top-picture
+top: top-gds top-picture top-routed-picture
 
 # ----------------------------------------------------------------------------
 # Model and bench

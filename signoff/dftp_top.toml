@@ -494,9 +494,8 @@ reason = "asynchronous reset pins, each into the reset synchronizer of its own d
 
 [[crossing]]
 scheme = "other"
-from   = ["rst_n", "rst_reg_n"]
-modes  = ["shift"]
-reason = "test mode holds the synchronized resets inactive, so the pins reach no register that shift uses"
+from   = ["scan_lockup_0_reg", "scan_lockup_1_reg"]
+reason = "scan shift path only: the lockup latch after the reg_clk flops feeds a lane's scan_in, which reaches only an SI pin that scan_en holds off in functional mode"
 
 # ------------------------------------------------------------------------------
 # Scan
@@ -504,9 +503,9 @@ reason = "test mode holds the synchronized resets inactive, so the pins reach no
 
 [[inserted]]
 hold   = { scan_en = 0, scan_mode = 0 }
-ports  = ["scan_in*", "scan_out*"]
+ports  = ["scan_in*", "scan_out*", "u_lane*/scan_in*"]
 stage  = "layout"
-reason = "scan flops replace the plain flops after the floorplan, and the chains through the top and the lanes are stitched after placement"
+reason = "scan flops replace the plain flops after the floorplan, and the chains through the top and the lanes are stitched after placement, which rewires the lanes' scan inputs that synthesis tied low"
 
 [[allow]]
 what   = "latch"

@@ -138,6 +138,35 @@ proc remove_if_tie_only {net} {
   odb::dbNet_destroy $net
 }
 
+# A net that a chain takes over may keep a driver with no load left, such as
+# the port buffer that synthesis put between a tie and scan_out. Such a driver
+# goes, and with it every net and cell before it that is left with no load.
+proc remove_unloaded {net} {
+  if {[llength [$net getBTerms]] > 0} {
+    return
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      return
+    }
+  }
+  set inputs {}
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL"} {
+    set inst [$driver getInst]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend inputs [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $inst
+  }
+  odb::dbNet_destroy $net
+  foreach input $inputs {
+    remove_unloaded $input
+  }
+}
+
 proc connect_input {iterm net} {
   set old [$iterm getNet]
   if {$old ne "NULL"} {
@@ -243,7 +272,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set old [$scan_out getNet]
   if {$old ne "NULL"} {
     $scan_out disconnect
-    remove_if_tie_only $old
+    remove_unloaded $old
   }
   $scan_out connect $net
   puts "scan: chain $chain has $top_length top flops and $lanes lanes"
