@@ -33,8 +33,19 @@ module dftp_lane_engine_ports (
     end
   end
 
+  // Registers start at random values in simulation, and the reset takes a few
+  // cycles to arrive here, so the checks wait for a reset to be seen. The
+  // flag feeds only the checks, so synthesis removes it.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (((read_hit[0] | read_hit[1]) & write_enable) == '0);
       assert ((read_hit[0] & read_hit[1]) == '0);
     end

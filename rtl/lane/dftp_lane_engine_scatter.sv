@@ -168,8 +168,19 @@ module dftp_lane_engine_scatter #(
     end
   end
 
+  // Registers start at random values in simulation, and the reset takes a few
+  // cycles to arrive here, so the check waits for a reset to be seen. The
+  // flag feeds only the check, so synthesis removes it.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (!(tap_valid == 2'b11 && tap_bank[1:0] == tap_bank[3:2]));
     end
   end
