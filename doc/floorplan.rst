@@ -410,4 +410,33 @@ M7 tracks over the lanes, which leaves M7 free for the vertical wires of the top
 
 After the power grid every ``DFFHQN`` flop of the top is replaced by the ``SDFH`` flop of the
 same drive and threshold, with its SE pin on ``scan_en``. The chains through the top and the
-lanes are stitched after placement, and until then each SI pin takes its own flop's output.
+lanes are stitched after global placement, and until then each SI pin takes its own flop's
+output.
+
+Top chain k runs from ``scan_in[k]`` through its share of the top's flops, taken by location,
+then through chain k of every lane from ``u_lane0`` to ``u_lane7``, and ends on
+``scan_out[k]``. A ``DLLx1`` lockup latch, transparent while the clock is low, follows every
+lane but the last, because a lane's flops are clocked later than the top's. The reg_clk flops
+lead chains 0 and 1, each followed by a latch on reg_clk. Lane 7 drives ``scan_out`` directly,
+because a latch there would launch on the falling edge and leave little of the functional
+output budget. Each synchronizer's second stage follows its first stage in the chain, and the
+flops behind one clock gate stay together. The eight chains hold 1,056 to 1,059 top flops each,
+the lanes' 73,688 flops, and 58 latches. In the functional mode the lanes' scan inputs are
+cut in the SDC, because each reaches only an SI pin that ``scan_en`` holds off, which
+``check_floorplan.tcl`` proves on the lane.
+
+3.7 Clock tree and routing
+--------------------------
+
+The top's tree is built like the lane's, with the lanes' clock pins as sinks that carry the
+lane's insertion delay in its timing model, and setup and hold are repaired at SS and FF after
+the SDC is read again. The tree does not yet balance the port registers to the lane pin
+arrival plus the lane's insertion delay: in the first pass the lane pins saw 367 to 486 ps at
+SS and the top's flops 629 to 1,192 ps.
+
+Signals are routed on M2 to M7 and the clock on M4 to M7. Before global routing the lane
+instances take the abstract of the routed lane, whose obstructions can reach further than
+those of the views the top was placed on. The lanes block M1 to M6, and M7 runs vertical, so
+every horizontal wire between the lanes shares the 47.9 um spine and the 11.5 um channels.
+The first global route keeps 13,279 overflows on M2 and M4 there, which the next floorplan of
+the top must answer.

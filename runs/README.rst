@@ -12,8 +12,7 @@ are in ps at SS 0.63 V 100 C with ideal clocks, and the record column names the 
 in this directory.
 
 The area column is the design area that OpenROAD reports after detailed placement, cells and
-macros together, so the top's figure includes its eight lanes. Global-route overflow and DRC
-counts wait for routing.
+macros together, so the top's figure includes its eight lanes.
 
 ====  ==========  =====  ==========  ========  ======  =========  ========  =====  ========  ===========  ==========================
 Run   Date        Level  Stage       WNS (ps)  TNS     Hold (ps)  Overflow  DRC    Area um2  Commit       Record
@@ -27,9 +26,23 @@ T3    2026-12-21  top    placed      -1.6      -1.6    -7.2       --        --  
 M1    2026-12-21  top    mutants     --        --      --         --        --     --        3988845      mutation_bench_mismatch.rst
 M2    2026-12-21  top    mutants     --        --      --         --        --     --        ff9d638      mutation_bench_mismatch.rst
 M3    2026-12-21  top    mutants     --        --      --         --        --     --        8daa72d      mutation_bench_mismatch.rst
+L4    2026-12-21  lane   clock tree  +10.0     0       +12.0      --        --     --        uncommitted  lane_first_route.rst
+L5    2026-12-21  lane   GDS         (2)       (2)     (2)        0         6      15,427    3e8efd8      lane_first_route.rst
+L6    2026-12-21  lane   global rt.  -2.5      --      +10.0      0         --     --        c4977c6      lane_first_route.rst
+T4    2026-12-21  top    clock tree  -647.1    --      --         --        --     --        c0ced1d      top_first_route.rst
+T5    2026-12-21  top    global rt.  --        --      --         (3)       --     --        c0ced1d      top_first_route.rst
+T6    2026-12-21  top    global rt.  -395.6    -9,772  -504.3     13,279    --     --        1e40483      top_first_route.rst
+S1    2026-12-21  lane   sign-off    (2)       (2)     (2)        --        6      --        3e8efd8      signoff_first_pass.rst
+S2    2026-12-21  top    sign-off    --        --      --         --        --     --        1e40483      signoff_first_pass.rst
 ====  ==========  =====  ==========  ========  ======  =========  ========  =====  ========  ===========  ==========================
 
 (1) Global routing without the clock net, which has no tree yet.
+(2) From the sign-off run S1 on the routed lane, listed in its record.
+(3) Stopped in its overflow iterations.
+
+From L4 on, setup is at SS and hold at FF, after the clock tree, with placement or global-route
+parasitics until S1, which extracts the routed lane. The DRC column counts the router's
+markers. T6 has no detailed route, so S2 times nothing and finds every signal net open.
 
 Runs L1, L2, T1 and T2 were made on the RTL and scripts of the day before they were committed,
 and L3 and T3 repeat the flow from the commits named. M1 stopped with the unmutated bench
