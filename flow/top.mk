@@ -12,7 +12,7 @@ TOP_CONFIG  := $(TOP_FLOW)/config.mk
 TOP_RTL   := $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/top/*.sv))
 TOP_SDC   := constraints/dftp_top_func.sdc constraints/dftp_top_shift.sdc
 TOP_LANE_DIR   ?= build/dftp_lane/views
-TOP_LANE_VIEWS := $(TOP_LANE_DIR)/dftp_lane.lef $(TOP_LANE_DIR)/dftp_lane_ss.lib $(TOP_LANE_DIR)/dftp_lane_ff.lib
+TOP_LANE_VIEWS := $(TOP_LANE_DIR)/dftp_lane.lef $(foreach corner,ss tt ff,$(TOP_LANE_DIR)/dftp_lane_$(corner).lib)
 TOP_LANE_GDS   ?= build/dftp_lane/6_final.gds
 
 # Yosys maps flops to DFFHQx4 unless barred, and that cell has no scan twin.
