@@ -123,14 +123,18 @@ the scan ports are timed in the ``shift`` mode only.
 =================
 
 The Makefile builds the hand-off views below for the frozen design and for the ECO, from the
-signed-off databases.
+signed-off databases. ``make lane`` writes the lane's views to ``build/dftp_lane/views/``:
+``dftp_lane.lef``, ``dftp_lane_ss.lib``, ``dftp_lane_tt.lib``, ``dftp_lane_ff.lib`` (each
+written in a session with that corner alone, from the SDC without a driving cell),
+``dftp_lane.v``, ``dftp_lane.spef`` and ``dftp_lane_func.sdc``, and the GDS to
+``build/dftp_lane/6_final.gds``.
 
 =========  ===================================  ===================================
 View       ``dftp_lane``                        ``dftp_top``
 =========  ===================================  ===================================
 GDS        Lane layout                          Assembled layout with the lanes
 LEF        Abstract                             Abstract
-Liberty    Timing model, SS and FF              Timing model, SS and FF
+Liberty    Timing model, SS, TT and FF          Timing model, SS, TT and FF
 Netlist    Verilog, scan inserted               Verilog, scan inserted
 SPEF       Extracted parasitics                 Extracted parasitics
 SDC        ``func`` and ``shift`` modes         ``func`` and ``shift`` modes
@@ -154,6 +158,8 @@ Port            Direction  Bits  Function
 ``scan_out``    output     8     Chain outputs
 ==============  =========  ====  ===============================================
 
-The block has eight scan chains, each running through the top and all eight lanes. Both
-clocks shift at 100 MHz. The SRAM macros are not on the chains. ``scan_en`` and
+The block has eight scan chains, each running through the top and all eight lanes, with a
+lockup latch after every lane but the last. A chain holds about 1,057 top flops and 1,151 or
+1,152 flops of each lane. Every link inverts, because the scan flops have a QN output only.
+Both clocks shift at 100 MHz. The SRAM macros are not on the chains. ``scan_en`` and
 ``scan_mode`` must be low in functional operation.
