@@ -60,8 +60,8 @@ Cells, routed                      65,631, utilization 56.8% with taps
 ===========
 
 S2 had not reached a verdict when the pass was landed: its DRC deck, which runs the merged
-GDS in 578 windows, had finished 82 of them after 16 minutes, and the run was stopped. Every
-other check had ended, as listed below.
+GDS in 578 windows, had finished 118 of them in about 25 minutes, and the run was stopped.
+Every other check had ended, as listed below.
 
 ==================================  ========================================================
 Checks                              Result in S2
