@@ -8,10 +8,14 @@ design  = "designs/dftp_lane.json"
 # The lane's bench is the top's, with all eight lanes simulated.
 patience = 4
 
+# A lane built in another folder is judged with -D lane_build=FOLDER.
+[vars]
+lane_build = "build/dftp_lane"
+
 [files]
-synth = "build/dftp_lane/1_synth.v"
-odb   = "build/dftp_lane/6_final.odb"
-gds   = "build/dftp_lane/6_final.gds"
+synth = "$lane_build/1_synth.v"
+odb   = "$lane_build/6_final.odb"
+gds   = "$lane_build/6_final.gds"
 
 # ------------------------------------------------------------------------------
 # Modes

@@ -24,8 +24,11 @@ filler_placement $fillers
 check_placement
 global_connect
 
+# The first routed lane stayed at six markers from its fourth iteration to its
+# sixty-fourth, so the router stops at twenty.
 detailed_route \
-  -output_drc $reports/5_3_route_drc.rpt -drc_report_iter_step 5 -verbose 1
+  -output_drc $reports/5_3_route_drc.rpt -drc_report_iter_step 5 \
+  -droute_end_iter 20 -verbose 1
 
 # The ASAP7 technology LEF has no antenna rules, so this report stays empty
 # and no diodes are inserted.
