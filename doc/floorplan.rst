@@ -282,13 +282,14 @@ The top ``dftp_top`` holds the eight lanes in two rows of four. Lanes 0 to 3 for
 row in R0 and lanes 4 to 7 the upper row in MX, west to east, so that both rows face the
 horizontal spine with their north edges. The spine holds the crossbar, the top's registers
 at the lane ports, the stream pipeline, the readout return path, the grid control and the
-register bus. The symbol streams enter on the west edge and the grid leaves on the east edge,
-each through a strip of port registers along its edge. The register port, the clocks, the
-resets and the scan ports enter on the south edge through the channels between the lower
-lanes.
+register bus, and every standard cell of the top stands in it. The symbol streams enter on
+the west edge and the grid leaves on the east edge, both level with the spine, where their
+port registers are held at the spine's ends. The register port, the clocks, the resets and
+the scan ports enter on the south edge through the channels between the lower lanes.
 
-The placed top of commit 4555f48 is shown below, drawn by its picture stage (``make top``).
-The lanes appear as outlines, and the top's own cells fill the spine and the edge strips.
+The placed top of run T7 is shown below, drawn by its picture stage (``make top``). The lanes
+appear as outlines, the crossbar fills the middle of the spine, and the port registers stand
+at its two ends.
 
 .. image:: images/dftp_top_placed.png
    :width: 100%
@@ -321,20 +322,31 @@ lane by up to one track pitch, so the channels are drawn 11.5 um wide and the la
 0.064 um inside the core. The floorplan stage stops if a lane leaves the core or a channel
 exceeds 12 um. The figures of the current run are listed below.
 
-========================  ===================================
+========================  ==========================================
 Item                      Size (um)
-========================  ===================================
+========================  ==========================================
 Channels, west to east    11.484, 11.484, 11.532
-West strip                10.032 (8.952 of rows)
-East strip                10.008 (8.928 of rows)
-Spine                     47.928
-========================  ===================================
+West strip                10.032, wires only beside the lanes
+East strip                10.008, wires only beside the lanes
+Spine                     47.928, 176 rows
+========================  ==========================================
 
-Rows stop 1 um short of every lane. The spine is sized by its wires rather than its cells. Its
-middle carries the crossbar ports of four lanes, four stream inputs and four readout returns,
-and the horizontal layers M4 and M6 offer about 1,000 and 750 tracks across it. The channels
-carry the lanes' west and east pins, which sit near the spine corners, and the south ports
-on their way to the spine.
+Rows exist in the spine only, and stop 1 um short of every lane. The lanes block M1 to M6 and
+M7 runs vertical, so a wire between two cells beside one lane row, in two channels or in a
+channel and a strip, can only run through the spine and back. The first floorplan let the
+placer put stream and readout pipeline registers in the channels level with their lanes'
+pins, and the global router left 42 such nets across the lanes (13,279 overflows). The
+floorplan stage therefore removes every row beside the lane rows, and the channels and edge
+strips there carry wires only: the lanes' west and east pins, which sit 48 um below the
+spine corners, and the south ports on their way to the spine. The power grid is built over the whole die,
+and the core is then set to the spine, the extent of the rows that are left, because the
+legalizer numbers rows from the core's south edge and stops on a range check while the core
+still reaches down to the lower lanes. Global placement, which wants a core that holds the
+lanes, is given one for its run.
+
+The spine is sized by its wires rather than its cells. Its middle carries the crossbar ports
+of four lanes, four stream inputs and four readout returns, and the horizontal layers M4 and
+M6 offer about 1,000 and 750 tracks across it.
 
 3.3 Pins
 --------
@@ -345,11 +357,11 @@ the south edge, at least two tracks apart. The groups are listed below.
 ============================================  ======  ============================================
 Ports                                         Edge    Place
 ============================================  ======  ============================================
-``sym_*`` bits of stream l                    West    Slot l of eight equal slots, stream 0 at
-                                                      the south end
-``grid_data`` bits of lane l                  East    Slot l, lanes 0 to 3 below the spine and 4
-                                                      to 7 above it
-``ifft_req``, ``grid_avail``, ``grid_valid``  East    Level with the middle of the spine
+``sym_*`` bits of stream l                    West    Slot l of eight equal slots across the
+                                                      spine, stream 0 at the south end
+``grid_data`` bits of lane l                  East    Slot l, lanes 0 to 3 in the south half of
+                                                      the spine and 4 to 7 in the north half
+``ifft_req``, ``grid_avail``, ``grid_valid``  East    The middle 4 um of the spine
 ``reg_*``, ``reg_clk``, ``rst_reg_n``         South   West channel
 ``clk``, ``rst_n``                            South   Middle channel
 ``scan_*``                                    South   East channel
@@ -358,29 +370,30 @@ Ports                                         Edge    Place
 3.4 Port registers
 ------------------
 
-The port registers are held by placement groups in the strip level with their pins, because
-the placer otherwise draws them into the spine after their fan-in and leaves the port wire
-to take the whole budget. Each group is as tall as its pins plus 2 um above and below, and
-as wide as the strip. The groups are listed below.
+The port registers are held by placement groups at the spine's ends, level with their pins,
+because the placer otherwise draws them along the spine after their fan-in and leaves the
+port wire to take the whole budget. Each group is as tall as its pin slot and reaches from the
+core edge to 12 um past the lane edge, into the spine. The groups are listed below, with their
+cell counts in run T7.
 
 =================================  ======  ===================================================
 Group                              Strip   Members
 =================================  ======  ===================================================
-``west_strip_0`` to ``_7``         West    ``port_*``, ``ready_q`` and ``credit_count_q`` of
-                                           the stream and the driver of ``sym_ready``, 41 cells
-``east_strip_0`` to ``_7``         East    ``grid_data_q`` bits of the lane and their output
-                                           inverters, 64 cells each
-``east_strip_control``             East    ``grid_valid_q``, ``grid_avail_q`` and the
+``west_ports_0`` to ``_7``         West    ``port_*``, ``ready_q`` and ``credit_count_q`` of
+                                           the stream, their D-pin gates and the driver of
+                                           ``sym_ready``, 48 cells each
+``east_ports_0`` to ``_7``         East    ``grid_data_q`` bits of the lane, their D-pin
+                                           gates and output inverters, 96 cells each
+``east_ports_control``             East    ``grid_valid_q``, ``grid_avail_q`` and the
                                            output drivers of ``grid_avail`` and
-                                           ``grid_valid``
+                                           ``grid_valid``, 6 cells
 =================================  ======  ===================================================
 
 A cell that drives an output port through a single inverter or buffer brings that cell into
-its group, so that the port wire stays inside the strip when the flop has other loads. The
+its group, so that the port wire stays inside the group when the flop has other loads. The
 credit return registers and the request register ``accept_q`` are left free. Each lies on a
-path between the strip and the spine, and a fixed place at the edge would stretch its other
-side (with ``accept_q`` in the strip, its path to the readout counter in the spine missed by
-47 ps).
+path between the edge and the lanes, and a fixed place at the edge would stretch its other
+side (with ``accept_q`` held at the edge, its path to the readout counter missed by 47 ps).
 
 3.5 Power grid
 --------------
@@ -404,6 +417,11 @@ The pitch is that of one net, and VDD and VSS alternate at half of it. The vias 
 M7 are drawn with a cut pitch of 0.078 um and those between M8 and M9 with 0.114 um, because
 the default via arrays break the spacing rules of the DRC deck. The M7 straps take 10% of the
 M7 tracks over the lanes, which leaves M7 free for the vertical wires of the top.
+
+No strap on M5 or M6 may reach into a lane, where it would short to the lane's own M6. While
+rows stood beside the lane rows, pdngen ran one M6 pair along the south edge of the lower row
+0.3 um inside the lanes (eight shorts in run S2), and the power grid stage now stops on such a
+strap.
 
 3.6 Scan
 --------
@@ -430,13 +448,11 @@ cut in the SDC, because each reaches only an SI pin that ``scan_en`` holds off, 
 
 The top's tree is built like the lane's, with the lanes' clock pins as sinks that carry the
 lane's insertion delay in its timing model, and setup and hold are repaired at SS and FF after
-the SDC is read again. The tree does not yet balance the port registers to the lane pin
-arrival plus the lane's insertion delay: in the first pass the lane pins saw 367 to 486 ps at
-SS and the top's flops 629 to 1,192 ps.
+the SDC is read again. With every cell in the spine, the tree of run T7 reaches the lanes'
+clock pins at 372 to 470 ps at SS on global-route wires and the top's flops at 527 to 784 ps
+(mean 630 ps), measured by ``scripts/clock_report.tcl``. A lane's own tree adds a mean of
+234 ps at SS, so the top's registers at the lane ports are clocked close to the lane's flops.
 
-Signals are routed on M2 to M7 and the clock on M4 to M7. Before global routing the lane
-instances take the abstract of the routed lane, whose obstructions can reach further than
-those of the views the top was placed on. The lanes block M1 to M6, and M7 runs vertical, so
-every horizontal wire between the lanes shares the 47.9 um spine and the 11.5 um channels.
-The first global route keeps 13,279 overflows on M2 and M4 there, which the next floorplan of
-the top must answer.
+Signals are routed on M2 to M7 and the clock on M4 to M7. The lanes block M1 to M6, and M7
+runs vertical, so every horizontal wire between the lanes runs in the 47.9 um spine, which
+the global route of T7 fills to 28% on M2 and M4 and 21% on M6, without overflow.

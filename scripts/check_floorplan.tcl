@@ -9,7 +9,8 @@
 # Targets by level
 # ----------------------------------------------------------------------------
 
-# Utilization counts cells, taps and macros over the core. The outline is sized
+# Utilization counts cells, taps and the macros that reach into the core, over
+# the core (the top's core is its spine, beside the lanes). The lane is sized
 # at 54%, and placement adds repair buffers, the per-flop SI ties that the
 # stitching removes, and the taps (3 to 5 points), so the placed figure may lie
 # 2 points below and 6 above.
@@ -128,7 +129,11 @@ foreach inst [$block getInsts] {
   }
   set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   if {[$master isBlock]} {
-    set macro_area [expr {$macro_area + $area}]
+    set box [$inst getBBox]
+    if {[$box xMax] > [$core xMin] && [$box yMax] > [$core yMin] &&
+        [$box xMin] < [$core xMax] && [$box yMin] < [$core yMax]} {
+      set macro_area [expr {$macro_area + $area}]
+    }
   } else {
     set cell_area [expr {$cell_area + $area}]
   }

@@ -23,16 +23,9 @@ check_placement
 global_connect
 
 # The lane's router stayed at six markers from its fourth iteration to its
-# sixty-fourth, one an iteration a minute, so the top stops at twenty. With
-# TOP_SKIP_DETAIL_ROUTE=1 the stage keeps the global route only, for a
-# sign-off run of the logic and function checks while the router's time on
-# the congested top is out of reach.
-if {[info exists ::env(TOP_SKIP_DETAIL_ROUTE)] && $::env(TOP_SKIP_DETAIL_ROUTE)} {
-  puts "detail_route: skipped, global route only"
-} else {
-  detailed_route -output_drc $reports/5_2_route_drc.rpt -drc_report_iter_step 5 \
-    -droute_end_iter 20 -verbose 1
-}
+# sixty-fourth, one an iteration a minute, so the top stops at twenty.
+detailed_route -output_drc $reports/5_2_route_drc.rpt -drc_report_iter_step 5 \
+  -droute_end_iter 20 -verbose 1
 
 # The ASAP7 technology LEF has no antenna rules, so this report stays empty
 # and no diodes are inserted.

@@ -78,6 +78,23 @@ for {set column 1} {$column < 4} {incr column} {
 # Rows, end caps and taps
 # ----------------------------------------------------------------------------
 
+# Standard cells stand in the spine alone. The lanes block M1 to M6, so a
+# cell in a channel or an edge strip beside a lane row can reach a cell in the
+# next channel only by a detour through the spine, and the global router did
+# not find that detour for 42 such nets (13,279 overflows). The rows beside
+# the lane rows are removed, and the channels and strips there carry wires.
+set spine_low  [[[$block findInst u_lane0] getBBox] yMax]
+set spine_high [[[$block findInst u_lane4] getBBox] yMin]
+set removed 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] < $spine_low || [$box yMax] > $spine_high} {
+    odb::dbRow_destroy $row
+    incr removed
+  }
+}
+puts "rows removed beside the lane rows: $removed, left in the spine: [llength [$block getRows]]"
+
 tapcell -distance 25 \
   -tapcell_master TAPCELL_ASAP7_75t_L \
   -endcap_master  TAPCELL_ASAP7_75t_L \

@@ -7,6 +7,8 @@ load_stage 2_4_scan
 read_constraints
 set_parasitics
 
+set_core lanes
 global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
+set_core rows
 
 save_stage 3_1_place_gp

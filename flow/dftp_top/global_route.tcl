@@ -12,25 +12,6 @@ set reports $build/reports
 file mkdir $reports
 
 # ----------------------------------------------------------------------------
-# Routed lane abstract
-# ----------------------------------------------------------------------------
-
-# The top may be placed and clocked on the views of a lane that is not routed
-# yet. The routed lane's abstract, whose obstructions can reach further, is
-# swapped in before routing. Its library takes the name of a run-time copy,
-# because the one read at the floorplan is already called dftp_lane. The copy
-# stays out of the DEF's folder, where KLayout would read it as a second lane.
-file mkdir $build/lane_routed
-file copy -force $views/dftp_lane.lef $build/lane_routed/dftp_lane_routed.lef
-read_lef -library $build/lane_routed/dftp_lane_routed.lef
-set routed_lane [[[ord::get_db] findLib dftp_lane_routed] findMaster dftp_lane]
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[[$inst getMaster] getName] eq "dftp_lane" && ![$inst swapMaster $routed_lane]} {
-    error "[$inst getName] does not take the routed lane's abstract"
-  }
-}
-
-# ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
 
@@ -38,17 +19,21 @@ foreach inst [[ord::get_db_block] getInsts] {
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 
-# The spine and the channels are the only room for horizontal wires between
-# the lanes, and the first global route did not clear its overflow in 13
-# extra iterations of a minute each. The stage keeps the congested result
-# after ten, so that its overflow can be read on the congestion map.
-global_route -congestion_iterations 10 -congestion_report_file $reports/5_1_congestion.rpt \
-  -critical_nets_percentage 10 -verbose -allow_congestion
+pin_access
+global_route -congestion_iterations 50 -congestion_report_file $reports/5_1_congestion.rpt \
+  -critical_nets_percentage 10 -verbose
 
-# Timing is read on the routed wire lengths. Repair waits until the routes
-# fit, because each repair reroutes the congested nets.
+# Repair on the routed wire lengths, then route what moved
 estimate_parasitics -global_routing
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_pin_swap
+repair_timing -hold -hold_margin 10 -max_buffer_percent 20
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair.rpt
+
 check_placement -verbose
+estimate_parasitics -global_routing
 
 write_guides $build/5_1_route.guide
 save_stage 5_1_global_route

@@ -49,6 +49,33 @@ proc load_stage {name} {
   set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}]
 }
 
+# The core is the spine from the power grid on, the extent of the rows,
+# because the legalizer numbers rows from the core's south edge and stops on a
+# range check while the core reaches down to the lower lanes. Global placement
+# alone needs a core that holds the lanes as well.
+proc set_core {extent} {
+  set block [ord::get_db_block]
+  set boxes {}
+  foreach row [$block getRows] {
+    lappend boxes [$row getBBox]
+  }
+  if {$extent eq "lanes"} {
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock]} {
+        lappend boxes [$inst getBBox]
+      }
+    }
+  }
+  set core [odb::Rect]
+  $core init \
+    [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]] \
+    [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]] \
+    [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]] \
+    [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]
+  $block setCoreArea $core
+  puts "core of the $extent: [$core xMin] [$core yMin] [$core xMax] [$core yMax]"
+}
+
 proc save_stage {name} {
   global build
   write_db $build/$name.odb

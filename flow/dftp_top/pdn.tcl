@@ -56,6 +56,32 @@ pdngen
 # Checks
 # ----------------------------------------------------------------------------
 
+# With rows beside the lanes, pdngen ran one M6 pair along the south edge of
+# the lower row 0.3 um inside the lanes, where it shorted to their own M6. No
+# M5 or M6 strap may reach into a lane.
+set block [ord::get_db_block]
+set lane_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend lane_boxes [$inst getBBox]
+  }
+}
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ni {M5 M6}} {
+        continue
+      }
+      foreach lane $lane_boxes {
+        if {[$box xMax] > [$lane xMin] && [$box xMin] < [$lane xMax] &&
+            [$box yMax] > [$lane yMin] && [$box yMin] < [$lane yMax]} {
+          error "$net strap on [[$box getTechLayer] getName] at [$box yMin] reaches into a lane"
+        }
+      }
+    }
+  }
+}
+
 # Every lane supply pin must reach a strap, and each net must be one piece.
 foreach inst [[ord::get_db_block] getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -70,5 +96,12 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 check_power_grid -net VDD
 check_power_grid -net VSS
+
+# ----------------------------------------------------------------------------
+# Core
+# ----------------------------------------------------------------------------
+
+# The grid above covers the whole die. From here on the core is the spine.
+set_core rows
 
 save_stage 2_3_pdn

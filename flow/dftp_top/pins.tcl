@@ -22,34 +22,41 @@ proc bus_bits {name first count} {
 # Symbol streams, west
 # ----------------------------------------------------------------------------
 
-# Stream 0 enters at the south end and stream 7 at the north end, so each
-# stream enters on the side of the row that holds its lane.
-set slot [expr {($height - 4.0) / 8}]
+# The stream and grid pins face the spine, where every top cell stands, so
+# that no port wire runs along a lane row. Stream 0 enters at the south end
+# of the spine and stream 7 at its north end.
+set spine_low  [ord::dbu_to_microns [[[$block findInst u_lane0] getBBox] yMax]]
+set spine_high [ord::dbu_to_microns [[[$block findInst u_lane4] getBBox] yMin]]
+set stream_slot [expr {($spine_high - $spine_low - 2.0) / 8}]
 for {set stream 0} {$stream < 8} {incr stream} {
   set names [list sym_valid\[$stream\] sym_last\[$stream\] sym_ready\[$stream\]]
   lappend names {*}[bus_bits sym_data [expr {32 * $stream}] 32]
-  set low [expr {2.0 + $stream * $slot}]
-  set_io_pin_constraint -pin_names $names -region left:$low-[expr {$low + $slot}] -group -order
+  set low [expr {$spine_low + 1.0 + $stream * $stream_slot}]
+  set_io_pin_constraint -pin_names $names -region left:$low-[expr {$low + $stream_slot}] -group -order
 }
 
 # ----------------------------------------------------------------------------
 # Grid output and IFFT request, east
 # ----------------------------------------------------------------------------
 
-# The lower-row lanes return bits 127 to 0 and the upper-row lanes bits 255
-# to 128. The request and the two flags sit level with the spine.
-set slot [expr {($middle - 6.0) / 4}]
+# The lower-row lanes return bits 127 to 0 in the south half of the spine and
+# the upper-row lanes bits 255 to 128 in the north half. The request and the
+# two flags sit in the middle.
+set middle    [expr {($spine_low + $spine_high) / 2}]
+set grid_slot [expr {($middle - $spine_low - 4.0) / 4}]
+set grid_low  {}
 for {set lane 0} {$lane < 8} {incr lane} {
   if {$lane < 4} {
-    set low [expr {2.0 + $lane * $slot}]
+    set low [expr {$spine_low + 1.0 + $lane * $grid_slot}]
   } else {
-    set low [expr {$middle + 4.0 + ($lane - 4) * $slot}]
+    set low [expr {$middle + 3.0 + ($lane - 4) * $grid_slot}]
   }
+  lappend grid_low $low
   set_io_pin_constraint -pin_names [bus_bits grid_data [expr {32 * $lane}] 32] \
-    -region right:$low-[expr {$low + $slot}] -group -order
+    -region right:$low-[expr {$low + $grid_slot}] -group -order
 }
 set_io_pin_constraint -pin_names {ifft_req grid_avail grid_valid} \
-  -region right:[expr {$middle - 3.0}]-[expr {$middle + 3.0}] -group -order
+  -region right:[expr {$middle - 2.0}]-[expr {$middle + 2.0}] -group -order
 
 # ----------------------------------------------------------------------------
 # Register port, clocks, resets and scan, south
@@ -84,34 +91,27 @@ place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} \
   -min_distance 2 -min_distance_in_tracks -corner_avoidance 0
 
 # ----------------------------------------------------------------------------
-# Port-register strips
+# Port-register regions
 # ----------------------------------------------------------------------------
 
-# The port registers of each stream and of each lane's grid bits are held in
-# the edge strip level with their pins. Left to the placer they follow their
-# fan-in into the spine, and the port wire then takes the whole budget. The
+# The port registers of each stream and of each lane's grid bits are held at
+# the spine's end, level with their pins. Left to the placer they follow their
+# fan-in along the spine, and the port wire then takes the whole budget. The
 # credit return registers and the request register accept_q stay free: each
-# sits on a path between the strip and the spine, and a fixed place at the
+# sits on a path between the edge and the lanes, and a fixed place at the
 # edge would stretch its other side.
-set core       [$block getCoreArea]
-set west_edge  [[[$block findInst u_lane0] getBBox] xMin]
-set east_edge  [[[$block findInst u_lane3] getBBox] xMax]
-set strip_gap  [ord::microns_to_dbu 1.0]
+set core      [$block getCoreArea]
+set west_edge [ord::dbu_to_microns [[[$block findInst u_lane0] getBBox] xMin]]
+set east_edge [ord::dbu_to_microns [[[$block findInst u_lane3] getBBox] xMax]]
+set core_west [ord::dbu_to_microns [$core xMin]]
+set core_east [ord::dbu_to_microns [$core xMax]]
+set reach     12.0
 
-proc strip_group {name x_low x_high pins members} {
+proc port_region {name x_low x_high y_low y_high pins members} {
   global block
-  set y_low  {}
-  set y_high {}
-  foreach pin $pins {
-    set box [[lindex [[$block findBTerm $pin] getBPins] 0] getBBox]
-    lappend y_low  [$box yMin]
-    lappend y_high [$box yMax]
-  }
-  set margin [ord::microns_to_dbu 2.0]
   set region [odb::dbRegion_create $block $name]
   $region setRegionType INCLUSIVE
-  odb::dbBox_create $region $x_low [expr {[tcl::mathfunc::min {*}$y_low] - $margin}] \
-    $x_high [expr {[tcl::mathfunc::max {*}$y_high] + $margin}]
+  odb::dbBox_create $region {*}[lmap value [list $x_low $y_low $x_high $y_high] {ord::microns_to_dbu $value}]
   set group [odb::dbGroup_create $region $name]
   set count 0
   foreach inst [$block getInsts] {
@@ -128,9 +128,9 @@ proc strip_group {name x_low x_high pins members} {
     error "$name holds no register"
   }
 
-  # The gate that drives a register's D pin joins the strip when the
+  # The gate that drives a register's D pin joins the region when the
   # register is its only load. Left free, it follows the register's other
-  # inputs into the spine, and a late port input then crosses the die twice
+  # inputs along the spine, and a late port input then crosses the die twice
   # (ifft_req into grid_avail_q missed so by 460 ps).
   foreach inst [$group getInsts] {
     set data [$inst findITerm D]
@@ -150,8 +150,8 @@ proc strip_group {name x_low x_high pins members} {
     }
   }
 
-  # An inverter that turns a flop's QN into an output port joins the strip
-  # too, or it follows the flop's other loads into the spine.
+  # An inverter that turns a flop's QN into an output port joins the region
+  # too, or it follows the flop's other loads along the spine.
   foreach pin $pins {
     set net [[$block findBTerm $pin] getNet]
     foreach iterm [$net getITerms] {
@@ -169,7 +169,9 @@ proc strip_group {name x_low x_high pins members} {
 for {set stream 0} {$stream < 8} {incr stream} {
   set pins [list sym_valid\[$stream\] sym_last\[$stream\] sym_ready\[$stream\]]
   lappend pins {*}[bus_bits sym_data [expr {32 * $stream}] 32]
-  strip_group west_strip_$stream [$core xMin] [expr {$west_edge - $strip_gap}] $pins \
+  set low [expr {$spine_low + 1.0 + $stream * $stream_slot}]
+  port_region west_ports_$stream $core_west [expr {$west_edge + $reach}] \
+    $low [expr {$low + $stream_slot}] $pins \
     [list "^g_stream\\\[$stream\\\]\\.u_channel\\.(port_|ready_q|credit_count_q)"]
 }
 
@@ -178,11 +180,12 @@ for {set lane 0} {$lane < 8} {incr lane} {
   for {set bit [expr {32 * $lane}]} {$bit < 32 * $lane + 32} {incr bit} {
     lappend members "^u_readout\\.grid_data_q\\\[$bit\\\]"
   }
-  strip_group east_strip_$lane [expr {$east_edge + $strip_gap}] [$core xMax] \
-    [bus_bits grid_data [expr {32 * $lane}] 32] $members
+  set low [lindex $grid_low $lane]
+  port_region east_ports_$lane [expr {$east_edge - $reach}] $core_east \
+    $low [expr {$low + $grid_slot}] [bus_bits grid_data [expr {32 * $lane}] 32] $members
 }
-strip_group east_strip_control [expr {$east_edge + $strip_gap}] [$core xMax] \
-  {ifft_req grid_avail grid_valid} \
+port_region east_ports_control [expr {$east_edge - $reach}] $core_east \
+  [expr {$middle - 2.0}] [expr {$middle + 2.0}] {ifft_req grid_avail grid_valid} \
   {{^u_readout\.grid_valid_q} {^u_grid_ctl\.grid_avail_q}}
 
 save_stage 2_2_pins
