@@ -7,9 +7,10 @@ Quiltra-DFTP Runs
 ==================
 
 The table below holds one row for every run of the flow that decided something, failed runs
-included, with the stage that it reached and its figures at that stage. Setup and hold slack
-are in ps at SS 0.63 V 100 C with ideal clocks, and the record column names the run's record
-in this directory.
+included, with the stage that it reached and its figures at that stage. Setup slack is in ps
+at SS 0.63 V 100 C, with ideal clocks before the clock tree. Hold slack is at SS up to run
+L4 and at the worse of SS and FF from then on. The record column names the run's record in
+this directory.
 
 The area column is the design area that OpenROAD reports after detailed placement, cells and
 macros together, so the top's figure includes its eight lanes.
@@ -34,10 +35,14 @@ T5    2026-12-21  top    global rt.  --        --      --         (3)       --  
 T6    2026-12-21  top    global rt.  -395.6    -9,772  -504.3     13,279    --     --        1e40483      top_first_route.rst
 S1    2026-12-21  lane   sign-off    (2)       (2)     (2)        --        6      --        3e8efd8      signoff_first_pass.rst
 S2    2026-12-21  top    sign-off    --        --      --         --        --     --        1e40483      signoff_first_pass.rst
+L7    2026-12-22  lane   global rt.  -3.2      --      +10.0      0         --     15,369    1972e9d      lane_second_route.rst
+L8    2026-12-22  lane   GDS         (2)       (2)     (2)        0         0      15,348    1972e9d      lane_second_route.rst
+S3    2026-12-22  lane   sign-off    +16.3     0       +4.2       --        0      --        1972e9d      lane_second_route.rst
+T7    2026-12-22  top    global rt.  -43.0     -93.5   +9.5       0         --     234,825   ef9b81f      top_spine_route.rst
 ====  ==========  =====  ==========  ========  ======  =========  ========  =====  ========  ===========  ==========================
 
 (1) Global routing without the clock net, which has no tree yet.
-(2) From the sign-off run S1 on the routed lane, listed in its record.
+(2) From the sign-off run on the routed lane (S1 for L5, S3 for L8), listed in its record.
 (3) Stopped in its overflow iterations.
 
 From L4 on, setup is at SS and hold at FF, after the clock tree, with placement or global-route
