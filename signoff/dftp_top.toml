@@ -502,10 +502,10 @@ reason = "scan shift path only: the lockup latch after the reg_clk flops feeds a
 # ------------------------------------------------------------------------------
 
 [[inserted]]
-hold   = { scan_en = 0, scan_mode = 0 }
-ports  = ["scan_in*", "scan_out*", "u_lane*/scan_in*"]
+hold   = { scan_en = 0, scan_mode = 0, "u_lane*/scan_in*" = 0 }
+ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops replace the plain flops after the floorplan, and the chains through the top and the lanes are stitched after placement, which rewires the lanes' scan inputs that synthesis tied low"
+reason = "scan flops replace the plain flops after the floorplan, and the chains through the top and the lanes are stitched after placement; the stitching drives the lanes' scan inputs, which the RTL ties low and which reach only SI pins that scan_en holds off in functional mode, so they are compared at their RTL value"
 
 [[allow]]
 what   = "latch"
