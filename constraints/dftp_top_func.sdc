@@ -59,13 +59,15 @@ set_false_path -hold                      -from [get_ports {rst_n rst_reg_n}]
 # Each lane's scan_in pin reaches only the SI pin of the first flop of its
 # chain, and scan_en holds every SE pin at 0 in this mode, so no functional
 # path passes it. The lane's timing model cannot carry that case analysis, so
-# the pins are cut here. check_floorplan.tcl proves both facts on the lane.
-# Until the chains are stitched the pins are tied low and no path reaches
-# them, so the cut is made only once a register drives them.
+# the paths from clk into the pins are cut here. check_floorplan.tcl proves
+# both facts on the lane. The two reg_clk lockup latches into u_lane0 keep the
+# bound of the crossing above. Until the chains are stitched the pins are tied
+# low and no path reaches them, so the cut is made only once a register
+# drives them.
 set scan_link [get_nets -quiet -of_objects [get_pins u_lane0/scan_in[0]]]
 set scan_drivers [get_pins -quiet -of_objects $scan_link -filter "direction == output"]
 if {[llength $scan_drivers] > 0 && [llength [get_cells -quiet -of_objects $scan_drivers -filter "ref_name =~ TIE*"]] == 0} {
-  set_false_path -to [get_pins u_lane*/scan_in*]
+  set_false_path -from [get_clocks clk] -to [get_pins u_lane*/scan_in*]
 }
 
 # ----------------------------------------------------------------------------
