@@ -116,7 +116,7 @@ Ports                                                 Direction  Clock        De
 
 The budgets assume a ``BUFx4_ASAP7_75t_R`` driver on every input and a 5 fF load on every
 output, with 25 ps setup and 8 ps hold uncertainty. The ``clk`` ports are registered in the
-block's edge strips next to their pins. The resets feed synchronizers and are not timed, and
+spine's ends next to their pins, which face the spine on the west and east edges. The resets feed synchronizers and are not timed, and
 the scan ports are timed in the ``shift`` mode only.
 
 7. Hand-off Views

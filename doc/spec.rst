@@ -356,10 +356,13 @@ The top is a rectangle about twice as wide as tall, with the lanes in two rows o
 lower row is placed in R0 and the upper row in MX, so that both rows face a horizontal spine
 with their north edges. Each lane's slot is 1.14 times as wide as tall, so that with the
 spine, the channels and the edge strips the die comes out about 2.1 times as wide as tall. The spine holds the crossbar, the top's registers at the lane ports,
-the west stream pipeline, the readout return path and the grid control. Plain channels of at
-most 12 um separate the columns. Narrow strips along the west and east edges hold the port
-registers of the symbol streams and of the grid output. The register port, the clocks, the
-resets and the scan ports enter on the south edge.
+the west stream pipeline, the readout return path and the grid control, and every standard
+cell of the top stands in it. Plain channels of at most 12 um separate the columns, and
+narrow strips run along the west and east edges. Beside the lane rows the channels and the
+strips carry wires only, because the lanes block M1 to M6 and a cell there could reach the
+next channel only through the spine. The symbol stream and grid pins face the spine, and
+their port registers stand at its ends. The register port, the clocks, the resets and the
+scan ports enter on the south edge.
 
 Top-level wires run up to about 600 um, so the spine carries a register every 250 to 300 um.
 Horizontal top-level wiring runs in the spine, because M7 is vertical and is the only signal
