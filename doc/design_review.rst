@@ -183,7 +183,48 @@ credit loops (13 of 16 and 7 of 10 cycles), the absence of a deadlock between th
 the grants and the crossbar, a broadcast against a single-lane access, and back-to-back
 readouts every 523 cycles.
 
-4. Notes
+4. Review of the Spine Floorplan
+================================
+
+The top's floorplan was changed so that every standard cell stands in the spine, the stream
+and grid pins face the spine and their port registers stand at its ends. The change was
+reviewed from the specification, the plan and the changed floorplan document alone, and the
+three findings below were shown with failing cases.
+
++-----+------------------------------------------+----------+----------------------------------------+----------------------------+----------------+
+| No. | Failing case                             | Severity | Fix                                    | Covered by                 | Status         |
++=====+==========================================+==========+========================================+============================+================+
+| 1   | The port budgets count from the mean     | High     | The integration notes state the        | signoff clocks (port skew) | Open           |
+|     | clock arrival of the top's registers     |          | reference and its figure from the      | and slack at the top       |                |
+|     | (630 ps at SS on the global route of     |          | sign-off run, and the top's tree must  |                            |                |
+|     | T7), which no document gives to the      |          | hold the port registers within the     |                            |                |
+|     | chip. The port registers stand at the    |          | port-skew bar of that mean.            |                            |                |
+|     | spine's ends, the farthest sinks of a    |          |                                        |                            |                |
+|     | tree whose flops span 527 to 784 ps.     |          |                                        |                            |                |
++-----+------------------------------------------+----------+----------------------------------------+----------------------------+----------------+
+| 2   | M5 straps of the spine, one every 2.7    | Medium   | End the M5 and M6 straps 1 um short of | signoff routing and drc at | Open           |
+|     | um, end at the lanes' north edge, where  |          | every lane if the routed top shows     | the top                    |                |
+|     | the crossbar pins stand 1.04 um apart on |          | such markers.                          |                            |                |
+|     | M5. A pin within 0.096 um of a strap's   |          |                                        |                            |                |
+|     | centre line loses its M5 access: about   |          |                                        |                            |                |
+|     | six pins a lane.                         |          |                                        |                            |                |
++-----+------------------------------------------+----------+----------------------------------------+----------------------------+----------------+
+| 3   | 176 rows take 47.52 um of the 47.93 um   | Low      | The floorplan document gives the real  | Floorplan document, 3.2    | Fixed          |
+|     | spine, which leaves 0.2 um at each lane  |          | clearance.                             |                            |                |
+|     | row, against the 1 um that the floorplan |          |                                        |                            |                |
+|     | document stated.                         |          |                                        |                            |                |
++-----+------------------------------------------+----------+----------------------------------------+----------------------------+----------------+
+
+The review also worked the following cases through and found that they hold: the edge pins
+(280 west and 259 east pins against about 870 M4 and M6 places across the spine), the 152
+vertical wires of the west channel against about 700 tracks, the facing M4 pins of two lanes
+in one channel, the scatter and readout latencies with a register every 300 um, the credit
+loops, the lane port budgets with the clock arrivals of T7, and the reset of ``sym_ready``.
+It noted two figures to be brought up to date: the longest crossbar wire is now about 716 um,
+and the first top cell stands about 55 um from a lane output, against the 20 um of wire that
+the lane's output budget assumes.
+
+5. Notes
 ========
 
 Bench runs are those of the Quiltra-DFTP Verification Plan (section 4), and their results on

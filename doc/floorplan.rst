@@ -331,7 +331,7 @@ East strip                10.008, wires only beside the lanes
 Spine                     47.928, 176 rows
 ========================  ==========================================
 
-Rows exist in the spine only, and stop 1 um short of every lane. The lanes block M1 to M6 and
+Rows exist in the spine only. They fill it to within 0.2 um of the lane rows, the first whole row above and below, and stop 1 um short of the lanes at the spine's ends. The lanes block M1 to M6 and
 M7 runs vertical, so a wire between two cells beside one lane row, in two channels or in a
 channel and a strip, can only run through the spine and back. The first floorplan let the
 placer put stream and readout pipeline registers in the channels level with their lanes'

@@ -101,7 +101,11 @@ cycle after the last word.
 
 The port budgets of the block are listed below. Input delays are the share of the period
 that the chip's launching register and wire take before the pin, and output delays the share
-after the pin. Minimum delays are zero.
+after the pin. Minimum delays are zero. Every delay counts from the mean clock arrival at the
+block's registers of that clock, not from the clock pin, so the chip's clock must reach the
+block's ``clk`` pin early by that insertion delay. On the global route of run T7 the mean
+arrival of ``clk`` is 630 ps at SS; the signed-off figure of each corner will come from the
+top's sign-off run.
 
 ====================================================  =========  ===========  ======
 Ports                                                 Direction  Clock        Delay
