@@ -125,9 +125,12 @@ flat:
 # ----------------------------------------------------------------------------
 
 # CI builds the top on the placed lane's views, so that the lane is taken
-# through global placement and no further.
+# through global placement and no further. The simulations and the lane flow
+# are independent, so three of them run at a time.
+CI_JOBS ?= 3
+
 ci:
-	$(MAKE) ci-tests TOP_LANE_DIR=$(LANE_BUILD)/views_placed
+	$(MAKE) -j$(CI_JOBS) ci-tests TOP_LANE_DIR=$(LANE_BUILD)/views_placed
 
 ci-tests: bench coverage mutants model latency resetx lane-place early check
 

@@ -418,10 +418,12 @@ M7 are drawn with a cut pitch of 0.078 um and those between M8 and M9 with 0.114
 the default via arrays break the spacing rules of the DRC deck. The M7 straps take 10% of the
 M7 tracks over the lanes, which leaves M7 free for the vertical wires of the top.
 
-No strap on M5 or M6 may reach into a lane, where it would short to the lane's own M6. While
-rows stood beside the lane rows, pdngen ran one M6 pair along the south edge of the lower row
-0.3 um inside the lanes (eight shorts in run S2), and the power grid stage now stops on such a
-strap.
+No strap on M5 or M6 may reach into a lane, where it would short to the lane's own M6.
+pdngen cuts the core straps at a lane's obstruction rather than at its outline, and the
+abstract of an unrouted lane leaves its south 2.1 um free, so one M6 pair along the south
+edge of the lower row ran through the lanes (eight shorts in run S2). The power grid stage
+removes every M5 or M6 strap that reaches into a lane, with the vias on it: 295 shapes on the
+placed lane's views, none on the routed lane's.
 
 3.6 Scan
 --------

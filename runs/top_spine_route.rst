@@ -48,10 +48,13 @@ rows once the grid is built, and global placement, which refuses a lane taller t
 ``-routability_driven`` ran six inflation rounds without change (4,300 to 3,900 overflow on
 53% of its tiles, all of them over the lanes) and was dropped.
 
-**Supply straps.** Without the rows beside the lanes, pdngen no longer runs the M6 pair along
-the south edge of the lower row through the lanes (the eight shorts of run S2). The power grid
-stage now stops if an M5 or M6 strap reaches into a lane; on the grid of T6 it stops with
-``VDD strap on M6 at 1833 reaches into a lane``.
+**Supply straps.** The power grid stage first stopped on any M5 or M6 strap that reaches into
+a lane, as the M6 pair of run S2 did; on the grid of T6 that check reports ``VDD strap on M6
+at 1833 reaches into a lane``. T7, on the routed lane's views, passed it. A build on the
+placed lane's views, as CI makes it, stopped there again, which showed the cause: pdngen cuts
+the core straps at a lane's obstruction, and the abstract of an unrouted lane leaves its south
+2.1 um free. The stage now removes every M5 or M6 strap that reaches into a lane, with its
+vias (295 shapes on the placed lane's views, none on T7), and then checks the grid.
 
 **Port buffers.** Every port now gets a ``BUFx4`` of its own at placement repair (279 inputs,
 307 outputs).

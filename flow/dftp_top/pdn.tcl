@@ -53,12 +53,15 @@ add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch 0.078
 pdngen
 
 # ----------------------------------------------------------------------------
-# Checks
+# Straps over the lanes
 # ----------------------------------------------------------------------------
 
-# With rows beside the lanes, pdngen ran one M6 pair along the south edge of
-# the lower row 0.3 um inside the lanes, where it shorted to their own M6. No
-# M5 or M6 strap may reach into a lane.
+# pdngen cuts the core straps at a lane's obstruction, not at its outline. The
+# abstract of an unrouted lane leaves the lane's south 2.1 um free, and there
+# one M6 pair ran through the lower lanes and shorted to their own M6 (run S2,
+# and the build on the placed lane's views). Any M5 or M6 strap that reaches
+# into a lane is removed with the vias on it. Beside the lane rows no cell
+# needs it.
 set block [ord::get_db_block]
 set lane_boxes {}
 foreach inst [$block getInsts] {
@@ -66,21 +69,49 @@ foreach inst [$block getInsts] {
     lappend lane_boxes [$inst getBBox]
   }
 }
+
+proc overlaps {a b} {
+  expr {[$a xMax] > [$b xMin] && [$a xMin] < [$b xMax] && [$a yMax] > [$b yMin] && [$a yMin] < [$b yMax]}
+}
+
+set removed 0
 foreach net {VDD VSS} {
   foreach swire [[$block findNet $net] getSWires] {
+    set straps {}
     foreach box [$swire getWires] {
       if {[$box isVia] || [[$box getTechLayer] getName] ni {M5 M6}} {
         continue
       }
       foreach lane $lane_boxes {
-        if {[$box xMax] > [$lane xMin] && [$box xMin] < [$lane xMax] &&
-            [$box yMax] > [$lane yMin] && [$box yMin] < [$lane yMax]} {
-          error "$net strap on [[$box getTechLayer] getName] at [$box yMin] reaches into a lane"
+        if {[overlaps $box $lane]} {
+          lappend straps $box
+          break
         }
       }
     }
+    set doomed $straps
+    foreach box [$swire getWires] {
+      if {![$box isVia]} {
+        continue
+      }
+      foreach strap $straps {
+        if {[overlaps $box $strap]} {
+          lappend doomed $box
+          break
+        }
+      }
+    }
+    foreach box $doomed {
+      odb::dbSBox_destroy $box
+      incr removed
+    }
   }
 }
+puts "strap shapes removed from the lanes: $removed"
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
 
 # Every lane supply pin must reach a strap, and each net must be one piece.
 foreach inst [[ord::get_db_block] getInsts] {
