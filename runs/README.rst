@@ -39,6 +39,7 @@ L7    2026-12-22  lane   global rt.  -3.2      --      +10.0      0         --  
 L8    2026-12-22  lane   GDS         (2)       (2)     (2)        0         0      15,348    1972e9d      lane_second_route.rst
 S3    2026-12-22  lane   sign-off    +16.3     0       +4.2       --        0      --        1972e9d      lane_second_route.rst
 T7    2026-12-22  top    global rt.  -43.0     -93.5   +9.5       0         --     234,825   ef9b81f      top_spine_route.rst
+T8    2026-12-22  top    clock tree  +0.2      0       -2.5       (3)       --     --        3338f34      top_spine_route.rst
 ====  ==========  =====  ==========  ========  ======  =========  ========  =====  ========  ===========  ==========================
 
 (1) Global routing without the clock net, which has no tree yet.

@@ -2,16 +2,17 @@
 .. top_spine_route.rst : top with every cell in the spine, to GDS
 .. ----------------------------------------------------------------------------
 
-=======================
-Top Spine Route (T7)
-=======================
+===========================
+Top Spine Route (T7 and T8)
+===========================
 
 1. Runs
 =======
 
 Run T7 takes the top of commit fb65ce9 (RTL, synthesized again) from its floorplan to GDS on 6
 threads, on the views of the routed lane of run L5 from the start, so that the lane instances
-keep one abstract throughout. It answers the congested global route of run T6.
+keep one abstract throughout. It answers the congested global route of run T6. Run T8 is the
+same flow on the views of the lane of run L8, built beside T7 in a folder of its own.
 
 2. Cause and Fix
 ================
@@ -89,3 +90,36 @@ pin, which the functional mode does not time, and the regional reset register
 endpoints after the tree and 1,567 at global route, led by ``u_readout.return_data_q[50]``,
 and inserted 3,009 and 726 buffers. Their cause was not traced in this pass.
 
+``check_targets.tcl`` on the global route of T7 gives channels of 11.484 to 11.532 um, an
+aspect ratio of 2.11 and 10.3% SLVT of 37,152 cells.
+
+4. Detailed Route
+=================
+
+The router of T7 ran on 6 threads. Its violations after each iteration are listed below.
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 17887.
+   [INFO DRT-0199]   Number of violations = 3179.
+   [INFO DRT-0199]   Number of violations = 1923.
+
+The three iterations took 67, 86 and 38 minutes, against 31, 24 and 10 for the lane's router
+on 8 threads, and the pass was landed during the fourth. The router writes its marker report
+every fifth iteration, so the kinds and places of the remaining violations were not read.
+Whether the M5 straps that end at the lanes' crossbar pins (design review, section 4) cause
+some of them is open.
+
+5. Run T8
+=========
+
+T8 reached its clock tree with setup +0.2 ps and hold -2.5 ps, better than T7's -43.8 and
++5.1 at the same stage. Its global route, however, was still removing overflow after 19 extra
+iterations, about 35 minutes, and was stopped there. The congestion report is written only
+at the end, so its cause was not read.
+
+6. Not Run
+==========
+
+No sign-off run was made on a routed top, so the timing, extraction, routing, power, IR and
+deck checks of the top and the flat timing across both levels are still to come.

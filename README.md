@@ -10,11 +10,12 @@ and a register port on its own 100 MHz clock.
 
 **Status: not signed off.** The lane is routed to GDS from the frozen RTL (run L8), and its
 full sign-off run S3 ends SIGNOFF OPEN: every check passes but the comparison of the final
-netlist with the RTL, which stands in `signoff/pending`. The top was routed again with every
+netlist with the RTL, which stands in `signoff/pending`. The top was placed again with every
 standard cell in the spine (run T7), which removed the 13,279 global-route overflows of the
-first pass; its global route meets hold and misses setup by 43 ps. The top is built on the
-lane of the first pass (L5), and its sign-off state is given below. Every miss stands in
-`signoff/pending`, and `runs/` has the records.
+first pass; its global route meets hold and misses setup by 43 ps. Its detailed route had not
+finished when this pass was landed, so the top has no sign-off run on a routed layout. The
+top is built on the lane of the first pass (L5). Every miss stands in `signoff/pending`, and
+`runs/` has the records.
 
 **RTL freeze: commit fb65ce9.** The top's logic is that of commit c0ced1d and the lane's that
 of commit 1560b5c; fb65ce9 only holds two assertions of the engine until a reset has been
@@ -40,10 +41,10 @@ described in `runs/`.
 | Setup, top | slack >= 0 | -43.0 ps at global route (crossbar source 7 to destination 7 arbiter) | T7 |
 | Hold, top, SS and FF | slack >= 0 | +9.5 ps at global route | T7 |
 | Core clock `clk` | 0.8138 ns | met by the lane at 0.8138 ns | S3 |
-| SLVT share of cells | at most 35% | lane 8.3%, top 10.2% | `make targets` on L8 and T6 |
-| Lane utilization | 54% | 54% at the outline, 56.1% routed | `make targets` on L8 |
-| Top channels between lanes | at most 12 um | 11.484 to 11.532 um | floorplan of T7 |
-| Top aspect ratio | about 2 | 2.11 | floorplan of T7 |
+| SLVT share of cells | at most 35% | lane 8.3% routed, top 10.3% at global route | `check_targets.tcl` on L8 and T7 |
+| Lane utilization | 54% | 54% at the outline, 56.1% routed | `check_targets.tcl` on L8 |
+| Top channels between lanes | at most 12 um | 11.484 to 11.532 um | `check_targets.tcl` on T7 |
+| Top aspect ratio | about 2 | 2.11 | `check_targets.tcl` on T7 |
 | Static IR drop (top 2.0%, lane 1.0%) | at most 3% | lane 0.49% (3.4 mV); top not measured | S3 |
 | Scatter latency | at most 8 cycles | 5 cycles | `tests/latency` |
 | Readout latency, `ifft_req` to first word | at most 11 cycles | 10 cycles | bench, every run |
@@ -63,12 +64,17 @@ netlist (82,141 flops and 58 lockup latches). The bench covers 99.5% of the RTL'
 
 Open, with the runs that show them:
 
+- Top: detailed routing of T7 did not finish in this pass (3,179 violations after its second
+  iteration on 6 threads), so no sign-off run has judged a routed top, and flat timing across
+  both levels has not run on extracted parasitics. Setup misses by 43.0 ps at global route.
+- Top: it is built on the lane of L5, not on that of L8. A build on L8's views (T8) met setup
+  at the clock tree but had not cleared its global-route overflow after 19 extra iterations.
+- Top: the port budgets count from the mean clock arrival of the top's registers, and the port
+  registers at the spine's ends may lie outside the port-skew bar (design review, section 4).
 - Lane: the comparison of the final netlist with the RTL lists 1,225 registers and 242 SRAM
   inputs as different, while equivalence with the synthesized netlist and every gate-level
   run pass (S3). Synthesis leaves 332 flops with generated names, the likely cause.
-- Top: setup misses by 43.0 ps at global route (T7), and the top is built on the lane of L5,
-  not on that of L8.
-- CI takes about 58 minutes against its 20-minute aim.
+- CI is above its 20-minute aim.
 
 ## Test
 
@@ -80,9 +86,11 @@ It runs `signoff run --only lock,design,bench` and the coverage check on both le
 mutation check at the top, the reference model's checks, the latency and four-state reset
 simulations, the lane flow through placement, `signoff run --early` on both levels and the
 floorplan and scan checks. The top is built on views of the placed lane there. Only a whole
-`signoff run` that ends in SIGNOFF PASS counts as sign-off. CI passed on the landing of
-commit 1af3eab in 3,515 s, well above its 20-minute aim; the mutation check and the lane flow
-take most of it.
+`signoff run` that ends in SIGNOFF PASS counts as sign-off. `make ci` runs three of these
+jobs at a time (`CI_JOBS`). A clean clone of commit 3338f34 passed `.ci/run` with an empty
+HOME in 1,934 s with `NUM_CORES=3`, beside other runs on the same machine, against 3,515 s
+for the sequential CI of commit 1af3eab. CI is still above its 20-minute aim; the mutation
+check and the lane flow take most of it.
 
 ## Tools
 
