@@ -90,6 +90,13 @@ pin, which the functional mode does not time, and the regional reset register
 endpoints after the tree and 1,567 at global route, led by ``u_readout.return_data_q[50]``,
 and inserted 3,009 and 726 buffers. Their cause was not traced in this pass.
 
+``clock_report.tcl`` also lists the port registers, the flops that a data port reaches
+through buffers and inverters alone. On the global route of T7 the 410 port registers on
+``clk`` are clocked at 583 to 735 ps (mean 661.6 ps) against the mean of 630.0 ps of every
+flop, up to 105 ps away from the reference of the port budgets, where the lane's 173 lie
+within 22 ps of theirs (237.4 ps, SPEF of S3). The review's first finding is thus measured,
+not only reasoned.
+
 ``check_targets.tcl`` on the global route of T7 gives channels of 11.484 to 11.532 um, an
 aspect ratio of 2.11 and 10.3% SLVT of 37,152 cells.
 

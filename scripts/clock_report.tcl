@@ -83,6 +83,57 @@ dict for {name pin} $sink_pins {
   dict lappend arrivals "[get_full_name [lindex $clocks 0]] $kind" [list $name $early $late]
 }
 
+# Port registers: flops whose D pin an input port reaches, or whose output
+# reaches an output port, through buffers and inverters alone. Port budgets
+# count from the mean arrival of all flops, so these are listed again.
+proc port_flops {net direction depth} {
+  set found {}
+  if {$depth > 6} {
+    return $found
+  }
+  foreach pin [get_pins -quiet -of_objects $net] {
+    set cell [get_cells -of_objects $pin]
+    set pin_direction [get_property $pin direction]
+    if {$direction eq "forward" && $pin_direction ne "input"} {
+      continue
+    }
+    if {$direction eq "backward" && $pin_direction ne "output"} {
+      continue
+    }
+    if {[llength [get_pins -quiet [get_full_name $cell]/CLK]]} {
+      lappend found [get_full_name $cell]
+    } elseif {[regexp {^(BUF|INV)} [get_property $cell ref_name]]} {
+      set next [get_pins -of_objects $cell -filter [expr {$direction eq "forward" ? "direction == output" : "direction == input"}]]
+      lappend found {*}[port_flops [get_nets -of_objects $next] $direction [expr {$depth + 1}]]
+    }
+  }
+  return $found
+}
+
+set port_cells {}
+foreach port [get_ports -quiet -filter "direction == input"] {
+  if {[regexp {^(clk|reg_clk|rst_n|rst_reg_n|scan_en|scan_mode|scan_in.*)$} [get_full_name $port]]} {
+    continue
+  }
+  foreach cell [port_flops [get_nets -quiet [get_full_name $port]] forward 0] {
+    dict set port_cells $cell 1
+  }
+}
+foreach port [get_ports -quiet -filter "direction == output"] {
+  if {[regexp {^scan_out} [get_full_name $port]]} {
+    continue
+  }
+  foreach cell [port_flops [get_nets -quiet [get_full_name $port]] backward 0] {
+    dict set port_cells $cell 1
+  }
+}
+foreach sink [dict get $arrivals "clk flop"] {
+  set cell [file dirname [lindex $sink 0]]
+  if {[dict exists $port_cells $cell]} {
+    dict lappend arrivals "clk port" $sink
+  }
+}
+
 set failures 0
 puts [format "%-8s %-6s %6s %9s %9s %9s %9s" clock sinks count "min ps" "mean ps" "max ps" "skew ps"]
 dict for {key sinks} $arrivals {
@@ -93,7 +144,7 @@ dict for {key sinks} $arrivals {
   set high   [tcl::mathfunc::max {*}$lates]
   set mean   [expr {([tcl::mathop::+ {*}$earlys] + [tcl::mathop::+ {*}$lates]) / (2.0 * [llength $sinks])}]
   puts [format "%-8s %-6s %6d %9.1f %9.1f %9.1f %9.1f" $clock $kind [llength $sinks] $low $mean $high [expr {$high - $low}]]
-  if {$kind ne "flop"} {
+  if {$kind ni {flop port}} {
     foreach sink [lsort -real -index 2 $sinks] {
       puts [format "    %-60s %7.1f %7.1f" {*}$sink]
     }

@@ -69,8 +69,9 @@ Open, with the runs that show them:
   both levels has not run on extracted parasitics. Setup misses by 43.0 ps at global route.
 - Top: it is built on the lane of L5, not on that of L8. A build on L8's views (T8) met setup
   at the clock tree but had not cleared its global-route overflow after 19 extra iterations.
-- Top: the port budgets count from the mean clock arrival of the top's registers, and the port
-  registers at the spine's ends may lie outside the port-skew bar (design review, section 4).
+- Top: the port budgets count from the mean clock arrival of the top's registers (630 ps at
+  SS at the global route of T7), and the top's port registers are clocked up to 105 ps away
+  from it, measured by `scripts/clock_report.tcl` (design review, section 4).
 - Lane: the comparison of the final netlist with the RTL lists 1,225 registers and 242 SRAM
   inputs as different, while equivalence with the synthesized netlist and every gate-level
   run pass (S3). Synthesis leaves 332 flops with generated names, the likely cause.
