@@ -21,9 +21,11 @@ pin_access
 global_route -congestion_iterations 50 -congestion_report_file $reports/5_2_congestion.rpt \
   -critical_nets_percentage 10 -verbose
 
-# Repair on the routed wire lengths, then route what moved
+# Repair on the routed wire lengths, then route what moved. With a slew
+# margin of 10% two nets ended 2.6 ps over the 160 ps limit at FF after the
+# detailed route (run S8), so the margin is 20%, as at placement.
 estimate_parasitics -global_routing
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_pin_swap
 repair_timing -hold -hold_margin 10 -max_buffer_percent 40
 global_route -start_incremental

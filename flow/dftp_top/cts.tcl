@@ -19,15 +19,21 @@ set block [ord::get_db_block]
 # on M4 to M7, so they are built for M5.
 set_wire_rc -clock -layer M5
 
-# The lanes' clk pins are sinks of the macro tree. Their Liberty gives the
-# lane's own insertion delay, which the builder adds to the pin arrival when
-# it balances the lanes against the top's registers.
+# The lanes' clk pins and the clock gates are sinks of the macro tree. The
+# lanes' Liberty gives their own insertion delay, which the builder adds to
+# the pin arrival when it balances the lanes against the top's registers.
+# Register leaves keep the builder's own clustering, because clusters of 24
+# within 40 um left 1,068 clock pins above 50 ps at SS, against 53. Macro
+# clusters are held to 20 um. In trials on T12's placement that left at most
+# two lanes on one leaf (three before), took the flops' mean latency at SS
+# from 694 to 641 ps, and the worst hold into and out of the lanes at FF from
+# -16.8 and -32.6 ps to +5.4 and -13.4 ps before repair.
 clock_tree_synthesis \
   -root_buf  BUFx12_ASAP7_75t_SL \
   -buf_list  {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} \
   -sink_clustering_enable \
-  -sink_clustering_size 24 \
-  -sink_clustering_max_diameter 40 \
+  -macro_clustering_size 10 \
+  -macro_clustering_max_diameter 20 \
   -repair_clock_nets
 
 # ----------------------------------------------------------------------------
@@ -39,7 +45,7 @@ estimate_parasitics -placement
 report_clock_skew -digits 1
 
 repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_pin_swap
-repair_timing -hold -hold_margin 10 -max_buffer_percent 20
+repair_timing -hold -hold_margin 15 -max_buffer_percent 20
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

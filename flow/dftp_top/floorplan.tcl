@@ -83,8 +83,12 @@ for {set column 1} {$column < 4} {incr column} {
 # next channel only by a detour through the spine, and the global router did
 # not find that detour for 42 such nets (13,279 overflows). The rows beside
 # the lane rows are removed, and the channels and strips there carry wires.
-set spine_low  [[[$block findInst u_lane0] getBBox] yMax]
-set spine_high [[[$block findInst u_lane4] getBBox] yMin]
+# The spine's straps stop at the lanes' 1.0 um grid halo, so the rails of the
+# four rows next to each lane row had no via to a strap, and one VSS rail
+# above u_lane1 dropped 14.7 mV over 100 um (run S13). Those rows go as well.
+set rail_clearance [ord::microns_to_dbu 1.25]
+set spine_low  [expr {[[[$block findInst u_lane0] getBBox] yMax] + $rail_clearance}]
+set spine_high [expr {[[[$block findInst u_lane4] getBBox] yMin] - $rail_clearance}]
 set removed 0
 foreach row [$block getRows] {
   set box [$row getBBox]

@@ -29,8 +29,8 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch  5.40 -offset 0.30
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch  5.40 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.80 -offset 2.00
-add_pdn_stripe -grid core -layer M8 -width 2.00  -spacing 2.00  -pitch  8.00 -offset 4.00
-add_pdn_stripe -grid core -layer M9 -width 2.00  -spacing 2.00  -pitch  8.00 -offset 4.00
+add_pdn_stripe -grid core -layer M8 -width 2.00  -spacing 1.00  -pitch  6.00 -offset 3.00
+add_pdn_stripe -grid core -layer M9 -width 2.00  -spacing 1.00  -pitch  6.00 -offset 3.00
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -46,10 +46,12 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # Lane connection
 # ----------------------------------------------------------------------------
 
-# Each lane draws its whole current at one node in the grid analysis, so the
-# lanes get M7 straps at a quarter of the core pitch, and M8 and M9 are half
-# covered. With M7 at 10.8 um and M8/M9 at 20 um the drop reached 6.9% (run
-# S5).
+# The grid analysis draws each lane's current from the middle of each of its
+# M6 pin stripes, so a whole lane loads one line down its centre. The lanes
+# get M7 straps at a quarter of the core pitch, and M8 and M9 are two thirds
+# covered, 2 um wide (their widest) at the deck's 1 um spacing. With M7 at
+# 10.8 um and M8/M9 at 20 um the drop reached 6.9% (run S5), and with M8/M9
+# at 8 um 2.11% (run S13).
 define_pdn_grid -name lanes -macro -cells dftp_lane -voltage_domains CORE \
   -halo {1.0 1.0 1.0 1.0} -grid_over_boundary
 add_pdn_stripe  -grid lanes -layer M7 -width 0.544 -spacing 0.806 -pitch 2.70 -offset 0.70
