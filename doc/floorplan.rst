@@ -328,11 +328,14 @@ Item                      Size (um)
 Channels, west to east    11.484, 11.484, 11.532
 West strip                10.032, wires only beside the lanes
 East strip                10.008, wires only beside the lanes
-Spine                     47.928, 176 rows
+Spine                     47.928, 168 rows
 ========================  ==========================================
 
-Rows exist in the spine only. They fill it to within 0.2 um of the lane rows, the first whole row above and below, and stop 1 um short of the lanes at the spine's ends. The lanes block M1 to M6 and
-M7 runs vertical, so a wire between two cells beside one lane row, in two channels or in a
+Rows exist in the spine only. They start 1.25 um from the lane rows above and below, and stop
+1 um short of the lanes at the spine's ends. The four rows closer to a lane row were removed
+as well, because the spine's straps stop at the lanes' 1 um grid halo and those rows' rails
+had no via to a strap (one VSS rail above ``u_lane1`` dropped 14.7 mV, run S13). The lanes
+block M1 to M6 and M7 runs vertical, so a wire between two cells beside one lane row, in two channels or in a
 channel and a strip, can only run through the spine and back. The first floorplan let the
 placer put stream and readout pipeline registers in the channels level with their lanes'
 pins, and the global router left 42 such nets across the lanes (13,279 overflows). The
@@ -410,21 +413,29 @@ M5     Straps outside the lanes         0.120       5.4         Vertical
 M6     Straps outside the lanes         0.288       5.4         Horizontal
 M7     Straps in the spine              0.544       10.8        Vertical
 M7     Straps over the lane pins        0.544       2.7         Vertical
-M8     Straps                           2.000       8.0         Horizontal
-M9     Straps and supply pins           2.000       8.0         Vertical
+M8     Straps                           2.000       6.0         Horizontal
+M9     Straps and supply pins           2.000       6.0         Vertical
 =====  ===============================  ==========  ==========  ==========
 
 The pitch is that of one net, and VDD and VSS alternate at half of it. The vias between M6 and
 M7 are drawn with a cut pitch of 0.078 um and those between M8 and M9 with 0.114 um, because
 the default via arrays break the spacing rules of the DRC deck.
 
-In the static IR analysis each lane draws its whole current at one node at its centre, so the
-grid must spread about 118 mA from there to the bumps. M7 straps are at most 0.544 um wide,
-so the lanes' own grid carries M7 straps at a quarter of the spine's pitch (40% of the M7
-tracks over the lanes, where the top routes few wires), and M8 and M9, which carry no
-signals, are half covered. On the top's grid alone, with the lanes' power and no top cells,
-this takes the drop from 3.3% to 0.8% (runs P1 to P9, ``runs/top_grid_ir.rst``). The spine
-keeps M7 at 10.8 um, which leaves 90% of its M7 tracks to the top's vertical wires.
+In the static IR analysis each lane draws its current from the middle of each of its 30 M6
+supply stripes, so a lane of about 118 mA loads one line down its centre. M7 straps are at
+most 0.544 um wide, so the lanes' own grid carries M7 straps at a quarter of the spine's pitch
+(40% of the M7 tracks over the lanes, where the top routes few wires). M8 and M9 carry no
+signals and take 2 um straps, their widest, at the deck's 1 um spacing. On the top's grid
+alone, with the lanes' power and no top cells, the lane grid took the drop from 3.3% to 0.8%
+(runs P1 to P9, ``runs/top_grid_ir.rst``). The spine keeps M7 at 10.8 um, which leaves 90%
+of its M7 tracks to the top's vertical wires.
+
+The drop at a lane grows with the distance of its centre line from the nearest bump column:
+on a 40 um bump grid from the die corner it ran from 9.1 mV at 3 um to 14.7 mV at 17.6 um
+(run S13). The bump columns therefore repeat with the lanes, a fifth of the lane pitch apart
+(38.3 um), with the VDD and VSS columns a quarter column either side of each lane's centre.
+Rows are 40 um apart, and the VSS bumps sit 20 um north of the VDD bumps. On T12's grid this
+alone took the VDD drop from 2.106% to 1.855% (run I1).
 
 No strap on M5 or M6 may reach into a lane, where it would short to the lane's own M6.
 pdngen cuts the core straps at a lane's obstruction rather than at its outline, and the

@@ -31,5 +31,13 @@ source [file join [file dirname [info script]] .. vt_swap.tcl]
 speed_up_setup_paths ss 5
 speed_up_slow_nets
 
+# ----------------------------------------------------------------------------
+# Hold
+# ----------------------------------------------------------------------------
+
+# Slower flavours keep the wires too. Paths with no gate, such as a lane
+# output wired straight to a flop, keep the tree stage's hold buffers only.
+slow_down_hold_paths ff 30 3
+
 report_state $reports/5_3_eco_after.rpt
 save_stage 5_3_eco

@@ -25,12 +25,14 @@ global_route -congestion_iterations 50 -congestion_report_file $reports/5_1_cong
 
 # Repair on the routed wire lengths, then route what moved. Detailed routing
 # took 42 ps of setup slack from run T10 against its global route, so the
-# setup margin covers that. Hold is repaired at the tree stage only: here the
-# hold repair made no step in 20 minutes, with a margin of 25 ps and of 15 ps
-# alike, and with setup violations allowed (run T11).
+# setup margin covers that. The routed wires took 40 ps of hold slack from the
+# input ports against the tree stage's estimate (run T15), so hold is
+# repaired again here, with a small buffer allowance. On the old lane views
+# this repair made no step in 20 minutes (run T11).
 estimate_parasitics -global_routing
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 40 -repair_tns 100 -skip_pin_swap
+repair_timing -hold -hold_margin 10 -max_buffer_percent 5
 detailed_placement
 
 # The incremental route left overflow in the spine's middle after 646 hold

@@ -97,9 +97,12 @@ place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} \
 # The port registers of each stream and of each lane's grid bits are held at
 # the spine's end, level with their pins. Left to the placer they follow their
 # fan-in along the spine, and the port wire then takes the whole budget. The
-# credit return registers and the request register accept_q stay free: each
-# sits on a path between the edge and the lanes, and a fixed place at the
-# edge would stretch its other side.
+# credit return registers stay free: each sits on a path between the edge and
+# the lanes, and a fixed place at the edge would stretch its other side. The
+# request register accept_q is held at the edge too, because the placer drew
+# it to its fan-out in the middle of the spine (x = 361 um), and the request
+# then missed its 444 ps by 74 ps (run T14), while its fan-out has a whole
+# cycle.
 set core      [$block getCoreArea]
 set west_edge [ord::dbu_to_microns [[[$block findInst u_lane0] getBBox] xMin]]
 set east_edge [ord::dbu_to_microns [[[$block findInst u_lane3] getBBox] xMax]]
@@ -186,6 +189,6 @@ for {set lane 0} {$lane < 8} {incr lane} {
 }
 port_region east_ports_control [expr {$east_edge - $reach}] $core_east \
   [expr {$middle - 2.0}] [expr {$middle + 2.0}] {ifft_req grid_avail grid_valid} \
-  {{^u_readout\.grid_valid_q} {^u_grid_ctl\.grid_avail_q}}
+  {{^u_readout\.grid_valid_q} {^u_grid_ctl\.grid_avail_q} {^u_grid_ctl\.accept_q}}
 
 save_stage 2_2_pins
