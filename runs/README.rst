@@ -63,6 +63,14 @@ L11   2026-12-23  lane   patch       --        --      --         --        (8) 
 S11   2026-12-23  top    sign-off    -55.8     -513.7  -45.9      --        0      --        718c4d2      lane_views.rst
 S12   2026-12-23  lane   sign-off    +7.7      0       +5.1       --        0      --        718c4d2      lane_views.rst
 S13   2026-12-23  top    power, IR   --        --      --         --        --     --        718c4d2      lane_views.rst
+I1    2026-12-23  top    power, IR   --        --      --         --        --     --        4964eb6      top_third_route.rst
+T14   2026-12-23  top    global rt.  -9.4      --      -16.2      0         --     234,529   4964eb6      top_third_route.rst
+T15   2026-12-23  top    global rt.  -11.3     --      -26.8      0         --     --        uncommitted  top_third_route.rst
+T16   2026-12-23  top    GDS         +1.8 (9)  0       -9.9 (9)   0         0      234,581   0694e10      top_third_route.rst
+S14   2026-12-23  top    sign-off    -13.2     -78.4   -9.9       --        0      --        0694e10      top_third_route.rst
+F4    2026-12-23  both   flat        -44.1     -94.7   -20.1      --        --     --        0694e10      top_third_route.rst
+R3    2026-12-23  lane   rtl check   --        --      --         --        --     --        0694e10      lane_rtl_names.rst
+L12   2026-12-23  lane   det. route  (10)      --      --         --        --     --        0694e10      top_third_route.rst
 ====  ==========  =====  ==========  ========  ======  =========  ========  =====  ========  ===========  ==========================
 
 (1) Global routing without the clock net, which has no tree yet.
@@ -73,6 +81,8 @@ S13   2026-12-23  top    power, IR   --        --      --         --        --  
 (6) At SS; at FF F3 repeats F2's -62.8 ps.
 (7) T13c's own figure after its repair and before its route, with the corrected lane views.
 (8) Stopped in the detailed route (T13c with DRT-1231), see the record.
+(9) T16's own figures after its ECO, on the flow's extraction.
+(10) Stopped by the machine's memory in its detailed route, beside the top's sign-off.
 
 From L4 on, setup is at SS and hold at FF, after the clock tree, with placement or global-route
 parasitics until S1, which extracts the routed lane. The DRC column counts the router's

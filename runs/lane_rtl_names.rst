@@ -2,9 +2,9 @@
 .. lane_rtl_names.rst : why the lane's netlist and RTL fail to pair
 .. ----------------------------------------------------------------------------
 
-==================================
-Lane Register Names (R1 and R2)
-==================================
+=======================================
+Lane Register Names (R1, R2 and R3)
+=======================================
 
 1. Run
 ======
@@ -83,10 +83,48 @@ differently (``u_engine.u_gather.fill``, 20 bits). More registers differ than be
 cause of that was not traced; the list of unproved points begins with
 ``u_engine.u_gather.group[0][0]``. L10 was synthesized and routed so (61,140 to 60,459 cells at synthesis).
 
-4. Not Done
+4. Run R3
+=========
+
+R3 tried the next recipe on the synthesized netlist alone: a database was made from each
+trial's ``1_synth.v`` (tech, cell and SRAM LEFs, ``read_verilog``, ``link_design``), and only
+the rtl check ran on it, about 90 s a trial. The stock netlist of L10 repeats S8's failure
+this way (1,847 of 9,416 registers, 242 of 914 SRAM inputs).
+
+Marking every flop ``keep`` after ``flatten`` stopped the merges, and the SRAM inputs passed,
+but Yosys's ``opt_dff`` still dropped flops whose input is a constant 1 and which have no
+reset (``u_input_writer.u_slot_address.radix[0][0]``, ``u_mapper.u_output_address.weight[5][0]``
+and nine more), since it does not read the attribute. The check starts such registers at 0,
+so 200 of 9,570 registers stayed unproved. The recipe that passed maps the flops to library
+cells in the canonicalize step itself, after ``memory_map``, ``flatten`` and a cleanup that
+keeps don't-care bits (``opt_expr -keepdc``, ``wreduce -keepdc``), and names them from their
+output wires first (``simplemap``, ``rename -wire``, ``dfflibmap``). The later passes then see
+no register to remove or merge:
+
+.. code-block:: text
+
+   PASS  rtl          6 of 6 items passed, 87 s
+   pass registers 9582 of 9582 registers' next states proved equal to the RTL
+   pass macros    914 of 914 macro inputs proved equal to the RTL
+
+=====================================  ==============  ==============
+Synthesis figure                       L10 recipe      R3 recipe
+=====================================  ==============  ==============
+Cells                                  60,459          63,704
+Flops                                  9,189           9,582
+Cells without buffers and ties         56,122          59,145
+Area with SRAMs (um2)                  13,662.6        14,042.3
+=====================================  ==============  ==============
+
+The kept flops cost 3,245 cells (5.4%) and raise the lane's utilization at its held outline
+by about 1.4 points. The lane's bench passed on the RTL (14 of 14), which the recipe does not
+touch. The recipe is not yet in the flow: the lane needs a new layout with it, and its
+timing, utilization and sign-off on that layout are not yet known. Rewriting the RTL so that
+it stores none of the eleven constant bits would cost about 750 cells instead, but would fix
+facts of the size table in the RTL, and was not tried.
+
+5. Not Done
 ===========
 
-The constant and merged bits and the two-dimensional arrays are not fixed. Keeping every
-register through synthesis (no constant or duplicate flop removal) or writing the
-two-dimensional arrays as arrays of packed vectors would be the next trials, each needing a
-new lane layout.
+The recipe of R3 has not been through a lane layout, so the sign-off's rtl item stays open on
+L10.

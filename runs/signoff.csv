@@ -17,16 +17,16 @@ dftp_lane,wire_length_um,397121
 dftp_top,bench_full_load_sc_per_kcycle,4190
 dftp_top,bench_grid_sc_per_kcycle,7846
 dftp_top,bench_readout_latency_cycles,10
-dftp_top,cell_area_um2,5664.62
-dftp_top,core_area_um2,36710.3
+dftp_top,cell_area_um2,5836.29
+dftp_top,core_area_um2,35041.7
 dftp_top,die_area_um2,284882
 dftp_top,excepted_endpoints,286
 dftp_top,exceptions,14
-dftp_top,hold_slack_ns,-0.045862
+dftp_top,hold_slack_ns,-0.009852
 dftp_top,max_delays_ns,10.8138
 dftp_top,period_ns,0.8138
-dftp_top,power_mw,677.297
-dftp_top,setup_slack_ns,-0.055836
+dftp_top,power_mw,680.882
+dftp_top,setup_slack_ns,-0.013197
 dftp_top,synth_cells,23533
 dftp_top,timed_endpoints,36805
-dftp_top,wire_length_um,774341
+dftp_top,wire_length_um,781539

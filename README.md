@@ -15,15 +15,18 @@ again) end SIGNOFF OPEN with the same figures: setup, hold, IR drop, DRC and LVS
 (2.6 ps over) stand in `signoff/pending`. The lane's timing views are now written on its
 extraction read back from SPEF. Earlier views left the lane's clock net out of the model,
 so the top saw the lane's clock pin at 2.4 fF instead of 13.6 fF and its latency 40 to 66 ps
-short at SS (`runs/lane_views.rst`). The top is built on the lane of L10 from its floorplan,
-with a denser grid over the lanes and on M8 and M9 (run T12). It is routed without a router
-violation and repaired after routing by threshold-voltage swaps. Its sign-off run S11, on the
-corrected views, ends SIGNOFF OPEN: DRC, LVS, equivalence, the RTL comparison, crossings,
-routing, bench, gatesim, coverage and mutants pass, and setup (by 55.8 ps) and hold (by
-45.9 ps) on the crossbar words across the lane edges, which flat timing had found, clock
-slew, the slew of eleven pins and the IR-drop share (2.11% on both rails, run S13) miss. The top's tree was
-balanced to the old model, so it needs a new tree on the corrected views; patches of the
-routed top (run T13) stopped in the incremental detailed route. Every miss stands in
+short at SS (`runs/lane_views.rst`). The top is built on the lane of L10 from its floorplan, with
+spine rows clear of the lanes' grid halo, M8 and M9 at a 6 um pitch, bump columns that
+repeat with the lanes, a clock tree built on the corrected views with a driver beside every
+slow lane or clock gate pin, and hold repaired again after the global route (run T16,
+`runs/top_third_route.rst`). It is routed without a router violation and repaired after
+routing by threshold-voltage swaps. Its sign-off run S14 passes DRC, LVS, equivalence, the
+RTL comparison, crossings, routing, power, the IR-drop share, bench, gatesim, coverage and
+mutants. Setup misses by 13.2 ps on the west stream inputs into their credit counters (10
+endpoints), hold by 9.9 ps at FF on lane outputs wired straight to the readout's return
+registers (72 endpoints), clock slew by 2.4 ps on two lockup latches, and eleven pins miss
+the slew limit (488.2 ps). S14 ends SIGNOFF FAIL only because the pending row of the IR drop,
+which now passes, was still listed. Every miss stands in
 `signoff/pending`, and `runs/` has the records.
 
 **RTL freeze: commit fb65ce9.** The top's logic is that of commit c0ced1d and the lane's that
@@ -39,28 +42,28 @@ seen. Runs L8 and T7 are synthesized from fb65ce9. The die of the lane, at the o
 
 The targets of the specification are listed below with the measured results. The lane's
 figures come from its sign-off run S8 on run L10 (extracted parasitics, SS 0.63 V 100 C, TT
-and FF, 5% OCV, 25 ps setup and 8 ps hold uncertainty), the top's from its sign-off run S11
-on run T12 with the corrected lane views, and from T12's own reports. The runs are described
+and FF, 5% OCV, 25 ps setup and 8 ps hold uncertainty), the top's from its sign-off run S14
+on run T16 (commit 0694e10), and from T12's own reports where marked. The runs are described
 in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Setup, lane | slack >= 0 | +7.7 ps at SS, +110.8 ps at TT, +154.3 ps at FF | S8 |
 | Hold, lane, SS and FF | slack >= 0 | +14.2 ps at SS, +5.1 ps at FF | S8 |
-| Setup, top | slack >= 0 | -55.8 ps at SS (20 endpoints, lane crossbar outputs into the crossbar queues) | S11 |
-| Hold, top, SS and FF | slack >= 0 | met at SS, -21.2 ps at TT, -45.9 ps at FF (144 endpoints, crossbar words into `u_lane6`) | S11 |
+| Setup, top | slack >= 0 | -13.2 ps at SS (10 endpoints, `sym_valid` into the stream credit counters) | S14 |
+| Hold, top, SS and FF | slack >= 0 | met at SS, -9.9 ps at FF (72 endpoints, lane outputs into `u_readout.return_data_q`) | S14 |
 | Core clock `clk` | 0.8138 ns | met by the lane at 0.8138 ns | S8 |
-| SLVT share of cells | at most 35% | lane 7.0% routed, top 11.2% routed | `check_targets.tcl` on L10 and T12 |
+| SLVT share of cells | at most 35% | lane 7.0% routed, top 12.3% routed | `check_targets.tcl` on L10 and T16 |
 | Lane utilization | 54% | 54% at the outline, 56.0% routed | `check_targets.tcl` on L10 |
-| Top channels between lanes | at most 12 um | 11.484 to 11.532 um | `check_targets.tcl` on T12 |
-| Top aspect ratio | about 2 | 2.11 | `check_targets.tcl` on T12 |
-| Static IR drop (top 2.0%, lane 1.0%) | at most 3% | lane 0.65% (4.5 mV); top 2.11% VDD, 2.11% VSS against its 2.0% share (S5 on the old grid: 6.93%, 5.75%) | S12, S13 |
+| Top channels between lanes | at most 12 um | 11.484 to 11.532 um | `check_targets.tcl` on T16 |
+| Top aspect ratio | about 2 | 2.11 | `check_targets.tcl` on T16 |
+| Static IR drop (top 2.0%, lane 1.0%) | at most 3% | lane 0.65% (4.5 mV); top 1.39% VDD, 1.32% VSS of its 2.0% share (S13 on T12: 2.11%), 2.04% for both levels | S12, S14 |
 | Scatter latency | at most 8 cycles | 5 cycles | `tests/latency` |
 | Readout latency, `ifft_req` to first word | at most 11 cycles | 10 cycles | bench, every run |
 | Grid readout rate | at least 7,467 subcarriers per 1,000 cycles | 7,846 | bench `+test=workload` |
 | 960-point transform, last sample to done | at most 1,500 cycles | 1,405 cycles | `tests/latency` |
 | Cells, lane | plan 27,000, limit 81,000 | 60,445 at synthesis, 64,866 routed | S8 |
-| Cells, top's own logic | plan 16,000, limit 48,000 | 32,500 routed, lanes aside | `check_targets.tcl` on T12 |
+| Cells, top's own logic | plan 16,000, limit 48,000 | 34,310 routed, lanes aside | `check_targets.tcl` on T16 |
 
 The lane's clock tree has a mean insertion delay of 236.5 ps at SS on extracted wires over
 its 9,189 flops, measured by `scripts/clock_report.tcl` (204.7 to 269.9 ps), and 37.3 ps of
@@ -74,28 +77,23 @@ mutation checks pass at both levels.
 
 Open, with the runs that show them:
 
-- Top: S11 ends SIGNOFF OPEN (`runs/lane_views.rst`). On the corrected lane views it finds
-  setup -55.8 ps at SS from the lanes' crossbar outputs into the crossbar queues (20
-  endpoints) and hold -45.9 ps at FF on the crossbar words into the lanes (144 endpoints),
-  clock slew 185.6 ps at TT on 163 clock pins of the readout (limit 60 ps), and eleven pins
-  over the slew limit (413.9 ps). The tree was balanced to the old lane model, and the next
-  top needs a tree built on the corrected views, a driver beside each lane's clock pin and
-  compact leaf clusters. Patches of the routed top (T13) were stopped: the detailed router
-  sweeps the whole top in each pass (22 minutes on 11 threads) and stopped on DRT-1231. On the
-  old views, S10 had found -22.8 ps of setup and -23.3 ps of hold.
-- Top: the IR drop of the new grid is 2.11% on VDD and on VSS (S13) against the top's share of
-  2.0%, down from 6.93% and 5.75% (`runs/top_grid_ir.rst`). The two levels add up to 2.76% of
-  the specification's 3%. The VSS peak lies on one row rail above `u_lane1` (y = 160.92 um,
-  x = 243.5 to 345.2 um) that has no via to a strap, and the VDD peak at the centre of
-  `u_lane3`, where the analysis puts the lane's current (`runs/lane_views.rst`).
-- Flat timing (runs F2 and F3) fails setup by 63.0 ps at SS and hold by 62.8 ps at FF across
-  the lane edges (crossbar words). The top's timing on the corrected lane model (S11) now
-  shows misses on the same crossings.
+- Top: S14 on T16 (`runs/top_third_route.rst`) misses setup by 13.2 ps at SS on the west
+  stream inputs into their credit counters (10 endpoints), hold by 9.9 ps at FF on lane
+  outputs wired straight to the readout's return registers (72 endpoints), clock slew by
+  2.4 ps at TT on two lockup latches, and the slew limit on eleven pins at the far ends of
+  long spine nets (488.2 ps). S14 ends SIGNOFF FAIL because the pending row of the IR drop,
+  which passes now, was still listed; the row is removed. S11 on T12 had missed setup by
+  55.8 ps and hold by 45.9 ps on the crossbar words across the lane edges.
+- Flat timing (run F4) fails setup by 44.1 ps at SS from a stream register of the top into
+  `u_lane3`, whose west pin sees 272 ps of slew, and hold by 20.1 ps at FF from `u_lane5`'s
+  readout flops into the return registers (F3 on T12: 63.0 ps and 62.8 ps).
 - Lane: the comparison of the final netlist with the RTL lists 1,847 registers and 242 SRAM
   inputs as different (runs R2 and S8, `runs/lane_rtl_names.rst`). Register arrays now keep
   their element names, and the registers left without a partner are constant or merged bits
   and two-dimensional arrays, while equivalence with the synthesized netlist and every
-  gate-level run pass.
+  gate-level run pass. A synthesis recipe that maps every register to a named flop before the
+  optimization passes proves every register and SRAM input on the synthesized netlist (run
+  R3, 3,245 more cells); it waits for a lane layout.
 - Lane: eight load pins of two nets are up to 2.6 ps over the 160 ps slew limit at FF (S8);
   the SLVT driver was not enough (`runs/lane_eco.rst`). A patch with one buffer (L11) needs a
   detailed route that sweeps the whole lane, 27 minutes a pass on 4 threads, so it waits for
