@@ -2,9 +2,9 @@
 .. top_third_route.rst : top grid, bumps and tree on the corrected lane views
 .. ----------------------------------------------------------------------------
 
-===================================================================
-Top Grid, Bumps and Clock Tree on the Corrected Lane Views (T14-T15)
-===================================================================
+====================================================================
+Top Grid, Bumps and Clock Tree on the Corrected Lane Views (T14-T16)
+====================================================================
 
 1. Power Grid and Bumps
 =======================
