@@ -68,6 +68,7 @@ T14   2026-12-23  top    global rt.  -9.4      --      -16.2      0         --  
 T15   2026-12-23  top    global rt.  -11.3     --      -26.8      0         --     --        uncommitted  top_third_route.rst
 T16   2026-12-23  top    GDS         +1.8 (9)  0       -9.9 (9)   0         0      234,581   0694e10      top_third_route.rst
 S14   2026-12-23  top    sign-off    -13.2     -78.4   -9.9       --        0      --        0694e10      top_third_route.rst
+S15   2026-12-23  top    power, IR   --        --      --         --        --     --        8f0e83d      top_third_route.rst
 F4    2026-12-23  both   flat        -44.1     -94.7   -20.1      --        --     --        0694e10      top_third_route.rst
 R3    2026-12-23  lane   rtl check   --        --      --         --        --     --        0694e10      lane_rtl_names.rst
 L12   2026-12-23  lane   det. route  (10)      --      --         --        --     --        0694e10      top_third_route.rst

@@ -157,7 +157,8 @@ coverage and mutants, and the IR drop on both rails:
    SIGNOFF FAIL dftp_top (not signed off): 24 passed; failed: ir; open: slack, clocks, electrical, levels
 
 The verdict is FAIL only because the pending row of the IR drop was still listed; the row is
-removed. Against S11 on T12:
+removed. S15 (``signoff run signoff/dftp_top.toml --only power,ir``, commit 8f0e83d) then
+passed both items with the row gone (power 680.9 mW). Against S11 on T12:
 
 ==============================  ==============  ==============
 Figure                          S11 (T12)       S14 (T16)
@@ -193,4 +194,4 @@ outline at synthesis (L10: 53.5%) and was killed by the machine's memory in its 
 
 The scan shift simulation, the four-state reset simulation and the latency simulation were
 not run again on T16. The lane's sign-off was not repeated, since its layout (L10) is
-unchanged since S12. The IR drop was not checked again with the pending row removed.
+unchanged since S12.

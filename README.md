@@ -26,7 +26,7 @@ mutants. Setup misses by 13.2 ps on the west stream inputs into their credit cou
 endpoints), hold by 9.9 ps at FF on lane outputs wired straight to the readout's return
 registers (72 endpoints), clock slew by 2.4 ps on two lockup latches, and eleven pins miss
 the slew limit (488.2 ps). S14 ends SIGNOFF FAIL only because the pending row of the IR drop,
-which now passes, was still listed. Every miss stands in
+which now passes, was still listed; with the row removed, S15 (`--only power,ir`) passes it. Every miss stands in
 `signoff/pending`, and `runs/` has the records.
 
 **RTL freeze: commit fb65ce9.** The top's logic is that of commit c0ced1d and the lane's that
@@ -82,7 +82,7 @@ Open, with the runs that show them:
   outputs wired straight to the readout's return registers (72 endpoints), clock slew by
   2.4 ps at TT on two lockup latches, and the slew limit on eleven pins at the far ends of
   long spine nets (488.2 ps). S14 ends SIGNOFF FAIL because the pending row of the IR drop,
-  which passes now, was still listed; the row is removed. S11 on T12 had missed setup by
+  which passes now, was still listed; the row is removed, and S15 passes power and IR. S11 on T12 had missed setup by
   55.8 ps and hold by 45.9 ps on the crossbar words across the lane edges.
 - Flat timing (run F4) fails setup by 44.1 ps at SS from a stream register of the top into
   `u_lane3`, whose west pin sees 272 ps of slew, and hold by 20.1 ps at FF from `u_lane5`'s
