@@ -271,6 +271,14 @@ Every input is driven by a ``BUFx4_ASAP7_75t_R``, the top's repeater, and every 
 5 fF, a repeater input and about 20 um of wire. The abstract views are written without the
 driving cell, because the timing model would add its delay to every arc.
 
+The model's setup figures are taken at an 80 ps edge on every data input and its hold figures
+at a sharp edge, and its Liberty gives each data input a ``max_transition`` of 80 ps, so the
+top's repair buffers every wire into a lane to that edge. The inputs pass through slow hold
+buffers inside the lane, whose delay follows the input edge closely. On lane L13 the west
+inputs took 26 ps longer at an 80 ps edge than at a sharp one, and 93 ps longer at the 272 ps
+edge that a top wire gave them in flat timing run F4, which a model taken at a sharp edge does
+not show.
+
 3. Top Floorplan
 ================
 

@@ -130,7 +130,8 @@ The Makefile builds the hand-off views below for the frozen design and for the E
 signed-off databases. ``make lane`` writes the lane's views to ``build/dftp_lane/views/``:
 ``dftp_lane.lef``, ``dftp_lane_ss.lib``, ``dftp_lane_tt.lib``, ``dftp_lane_ff.lib`` (each
 written in a session with that corner alone, from the SDC without a driving cell, on the
-extraction read back from SPEF, so that every net carries its wires),
+extraction read back from SPEF, so that every net carries its wires, with setup taken at an
+80 ps input edge and a ``max_transition`` of 80 ps on every data input),
 ``dftp_lane.v``, ``dftp_lane.spef`` and ``dftp_lane_func.sdc``, and the GDS to
 ``build/dftp_lane/6_final.gds``.
 

@@ -46,8 +46,44 @@ if {[llength [get_cells -quiet clkbuf_*]] > 0} {
   set_propagated_clock [all_clocks]
 }
 
+# Input edges
+# The model is written at an 80 ps edge on the data inputs for setup and at a
+# sharp edge for hold, and its Liberty bars slower edges at those pins, so the
+# top must buffer its wires into the lane. The input hold buffers of the lane
+# are slow gates: the west inputs of run L13 took 26 ps longer at an 80 ps
+# edge than at a sharp one, and 93 ps longer at the 272 ps edge that a top
+# wire gave them in flat timing (run F4), which the model did not show.
+set input_edge 80
+set data_inputs [all_inputs -no_clocks]
+set_input_transition -max $input_edge $data_inputs
+set_input_transition -min 0 $data_inputs
+
 set library $views/${name}_[string tolower $corner].lib
 write_timing_model -library_name ${name}_[string tolower $corner] -cell_name dftp_lane $library
+
+set data_names {}
+foreach port $data_inputs {
+  lappend data_names [get_full_name $port]
+}
+set file [open $library]
+set lines [split [read $file] "\n"]
+close $file
+set file [open $library w]
+set pin ""
+set limited 0
+foreach line $lines {
+  puts $file $line
+  regexp {^\s*(?:pin|bus)\("([^"]+)"\)} $line -> pin
+  if {[regexp {^(\s*)direction : input;} $line -> indent] && [lsearch -exact $data_names $pin] >= 0} {
+    puts $file "${indent}max_transition : $input_edge;"
+    incr limited
+  }
+}
+close $file
+if {$limited != [llength $data_inputs]} {
+  error "views: $limited input pins limited in $library, [llength $data_inputs] data inputs"
+}
+puts "views: $limited input pins limited to $input_edge ps"
 
 # The abstract is replaced only when its text changes, because the top's
 # floorplan, and every stage after it, depends on the file.

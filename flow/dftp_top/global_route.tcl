@@ -25,10 +25,15 @@ set_global_routing_layer_adjustment M2-M7 0.25
 # M7 and the channels are closed to M2 and M3 over 97% of their height and to
 # M5 below the lanes' own pins, which start at 68% of it. Closed to M5 over
 # 97% as well, the channel beside those pins overflowed (run T18).
+# The router closes only the routing cells that lie wholly inside a region,
+# and a wire of run T18 kept 105 um of M3 in the channel's edge column, which
+# the lane's edge cuts. The regions therefore reach 2 um into the lanes, which
+# block M1 to M6 there anyway.
 set block [ord::get_db_block]
+set overlap 2.0
 for {set column 1} {$column < 4} {incr column} {
-  set west [ord::dbu_to_microns [[[$block findInst u_lane[expr {$column - 1}]] getBBox] xMax]]
-  set east [ord::dbu_to_microns [[[$block findInst u_lane$column] getBBox] xMin]]
+  set west [expr {[ord::dbu_to_microns [[[$block findInst u_lane[expr {$column - 1}]] getBBox] xMax]] - $overlap}]
+  set east [expr {[ord::dbu_to_microns [[[$block findInst u_lane$column] getBBox] xMin]] + $overlap}]
   set lane [[$block findInst u_lane$column] getBBox]
   foreach {layers share} {{M2 M3} 0.97 M5 0.66} {
     set top [ord::dbu_to_microns [expr {int([$lane yMin] + $share * ([$lane yMax] - [$lane yMin]))}]]
