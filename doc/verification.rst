@@ -46,7 +46,8 @@ File                     Contents
 =======================  =============================================================================
 ``dftp_sizes.vec``       All 30 sizes on per-lane twiddle regions, full-scale and other stimulus
 ``dftp_mapping.vec``     64 descriptors over all comb codes, hops and starts near the wrap
-``dftp_contention.vec``  240-point users on all lanes with aligned starts, comb 1, 2 and 4
+``dftp_contention.vec``  240-point users on all lanes with aligned starts, comb 1, 2 and 4, then
+                         comb 4 on partitions 6 and 2 from lanes 0, 1 and 3 alone
 ``dftp_workload.vec``    Sustained mix and full-occupancy mix
 ``dftp_blocks.vec``      Block library of the scripted runs (240, 48 and 12 points), and eight
                          12-point blocks of tiny and full-scale amplitude in turn
@@ -133,7 +134,10 @@ Plusargs                            Checks                                      
 ``+test=mapping``                   Comb codes 0 to 3, hop with slot parity 0 and 1, wrap      3.4          --
                                     at 4,095, all eight descriptors of every lane
 ``+test=contention``                Eight lanes at aligned starts, comb 2 on four and comb 4   3.4, 9       2
-                                    on two destination lanes, fill time reported
+                                    on two destination lanes, fill time reported. A fifth
+                                    symbol sends comb 4 from lanes 0, 1 and 3 alone to
+                                    partitions 6 and 2, so that one arbiter sees lanes 1
+                                    and 3 request without lane 2 after a grant to lane 0
 ``+test=workload``                  12 back-to-back symbols of a mix within the fill rule,     3.2, 4, 8    8, 2-1
                                     then 4 at full occupancy. The first symbol starts with a
                                     one-sample block in every lane, which is discarded
@@ -274,20 +278,23 @@ required) and 16 of the 20 drawn in control logic (14 required) in run S17 (27 o
 M3). The lanes run catches a
 wrong 72-point entry of the mapper's size table and a lane that never withholds credits, the
 errors run a lane that ignores the empty bit, and the workload run a lane that keeps the
-buffer of a discarded block. The survivors are listed below.
+buffer of a discarded block. The survivors of run S17 are listed below with what is known of
+each.
 
 =========================================  =====================================================
-Mutant                                     Reason it survives
+Mutant                                     Finding
 =========================================  =====================================================
 Final shift 3 taken as 0 (``pe_shift``)    Random and searched input reaches final shifts 0 to 2
                                            only, because the last stage is always radix 4
-Output digit bit 2 kept inverted           Not found, 960, 72 and 648 points on the mutated
-(``output_address``, lane 7)               lane pass
-Gather word of leg path 0 stuck at zero    Not found
+Bit 2 of ``digit[5]`` inverted where the   None visible. The bank, address and half of every
+digit holds (``output_address``, lane 7)   output are unchanged for all 30 sizes
+Load of ``group[0][4]`` from leg path 1    None visible. Leg path 1 never carries leg 4 for
+stuck at zero (``engine_gather``, lane 7)  group buffer 0, so the load never happens
 ``end_ok`` inverted in ``engine_idle``     Likely none visible: it changes the idle flag for one
                                            cycle at a good block end, before a hold can start
-Arbiter's ``masked[1]`` stuck at zero      Not examined yet; it survived in run S17
-(``xbar_arbiter``, destination 6)
+``masked[1]`` left out of                  Caught by the fifth symbol of the contention run
+``masked_below[3]`` (``xbar_arbiter``,
+destination 6)
 ``credit_any`` stuck at zero (stream 2)    Likely only a later use of the last credit, which no
                                            rule of the specification bounds
 ``token_pop`` ignored in the symbol end    Likely none visible: the flag outlives its token by
@@ -295,6 +302,52 @@ Arbiter's ``masked[1]`` stuck at zero      Not examined yet; it survived in run 
 Scatter result valid reset to one          Likely none visible: output words written during
                                            the reset are overwritten before they are read
 =========================================  =====================================================
+
+The arbiter, output address and gather mutants were located by a repeat of the top's
+mutation check on the same RTL (``signoff run signoff/dftp_top.toml --only mutants``), which
+drew the same mutants and left the same eight survivors. Each was then worked through on a
+copy of the RTL outside the repository.
+
+The arbiter mutant drops ``masked[1]`` from the reduction that forms ``masked_below[3]``
+(``dftp_xbar_arbiter.sv``, line 39) in the arbiter of partition 6. After a grant to lane 0
+the priority set holds lanes 1 to 7. If lanes 1 and 3 then request without lane 2, both are
+granted in the same cycle, both queues pop, and the select writes the OR of the two words.
+One word is lost and a wrong one is written, against section 9 of the Interface
+Specification (every word is written). In the four symbols of the contention run either all
+eight lanes map, or lanes 1 and 3 never reach partition 6, and the case did not arise. The
+fifth symbol maps comb-4 users of lanes 0, 1 and 3 alone onto partitions 6 and 2. A copy
+with the mutant stops at the first lost word, and the unchanged RTL passes.
+
+.. code-block:: text
+
+   BENCH FAIL: [29089] symbol 4 subcarrier 966: got 00000000, expected 14e2f970 (lane 1 descriptor 5, 240 points)
+
+The sign-off netlist with this mutant switched on stops at the same line. The repeat of the
+check with the new symbol catches 27 of 30 mutants over all modules and 16 of 20 in control
+logic, the arbiter mutant in the contention run. Six of the caught mutants hung a run in
+that repeat instead of failing a check, which the check also counts as caught. In a bench
+check of sign-off on the RTL (``--only design,bench``) the eleven runs took 20.8 s of
+processor time together, 1.8 s of it in the contention run.
+
+The output address mutant inverts bit 2 of ``digit[5]`` in the arm where ``digit_next``
+keeps the digit (``dftp_lane_output_address.sv``, line 78). Position 5 is the last stage,
+radix 4 in every size, and counts once every N/4 steps. Between the start of a block and
+the step that wraps it from 3 to 0 it holds 4 x (N/4 - 1) times, an even number, so bit 2
+is clear again when the wrap compare reads it. That compare and the increment are the only
+readers of the bit, and the low bits of the increment do not depend on it. The original and
+the mutated generator, run side by side over all 30 sizes, give the same bank, address and
+half at every step, while bit 2 of the mutated digit is high in 5,328 of the cycles. Nothing
+outside the digit register changes, so no port or register of the specification can show it.
+
+The gather mutant holds at zero the enable that follows ``group[g][n] <= lane_word[0]``
+(``dftp_lane_engine_gather.sv``, line 99) for ``group[0][4]`` in lane 7, so the
+``else if (fill[1][g][n])`` arm never loads that entry from leg path 1. The sequencer
+sends leg 4 on path 1 only in phase 2 of a radix-5 stage, and then always for group buffer 1,
+because ``lane_upper`` is 2'b10. ``fill[1][0][4]`` is therefore never set in the design
+either. A copy of the gather that counts these loads confirms it in the sizes, lanes and
+workload runs. Path 1 never loads leg 4 into buffer 0, while path 0 loads it into buffer 0
+and path 1 into buffer 1 equally often (72 times each in lane 7 in the sizes run and 144 in
+the lanes run).
 
 Coverage of the bench on the RTL is measured by sign-off (``make coverage``, at both
 levels), which CI runs. Gate-level runs are made by the sign-off run of each level.

@@ -315,6 +315,9 @@ def contention_run(model, rng):
     vectors.broadcast(4, size, 3, [960 * (lane % 4) + 2 * (lane // 4) + 1 for lane in lanes], [1] * 8, 0,
                       stride)
 
+    # d5 comb 4 on partitions 6 and 2
+    vectors.broadcast(5, size, 2, [960 * (lane % 4) + 6 for lane in lanes], [0] * 8, 0, stride)
+
     pool = [vectors.block(stimulus(rng, size, "full"), 0, stride) for _ in range(8)]
     pattern = [[0, 1], [2], [3], [3, 4]]
     for symbol_index, ds in enumerate(pattern):
@@ -324,6 +327,14 @@ def contention_run(model, rng):
                 slot = 0
                 symbol.use(lane, d, slot, pool[(lane + symbol_index + d) % len(pool)])
         symbol.emit()
+
+    # Only lanes 0, 1 and 3 map this symbol, so that partition 6 sees lanes 1 and 3
+    # request without lane 2 right after a grant to lane 0. The full symbols above
+    # never reach that case.
+    symbol = Symbol(vectors)
+    for lane in (0, 1, 3):
+        symbol.use(lane, 5, 0, pool[lane])
+    symbol.emit()
     return vectors
 
 
