@@ -91,6 +91,35 @@ foreach iterm $sram_pins {
 detailed_placement
 
 # ----------------------------------------------------------------------------
+# Early clock for the adders' carry inputs
+# ----------------------------------------------------------------------------
+
+# The rounding half and the leg 2 subtract flags of stage 6 enter the carry
+# chains of all ten output adders of the processing element, and their paths
+# run through a whole 22-bit chain, 26 gates to s7_q (run L13: -45.3 ps at
+# global route from s6_half[0], launched from a leaf 37 ps later than the
+# capturing one, then -29.5 ps from s6_leg2_subtract_q with s6_half early).
+# These flops therefore take their clock from the net that drives their leaf
+# buffer, one buffer earlier. Their own inputs are decodes of registered
+# stage flags, so the earlier capture costs nothing there.
+set early_flops 0
+foreach inst [$block getInsts] {
+  if {![regexp {^u_engine\.u_pe\.s6_(half\\\[|leg2_subtract_)} [$inst getName]]} {
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  set leaf_buffer [[[$clock_pin getNet] getFirstOutput] getInst]
+  set parent [[$leaf_buffer findITerm A] getNet]
+  $clock_pin disconnect
+  $clock_pin connect $parent
+  puts "cts: [$inst getName] clock from [$parent getName] ahead of [$leaf_buffer getName]"
+  incr early_flops
+}
+if {$early_flops != 6} {
+  error "cts: $early_flops stage 6 control flops found, 6 expected"
+}
+
+# ----------------------------------------------------------------------------
 # Repair on the built tree
 # ----------------------------------------------------------------------------
 
