@@ -45,58 +45,73 @@ clock_tree_synthesis \
 # slew at SS (run T14). Each such lane or clock gate gets a buffer of its own
 # beside its pin, on the same net, which moved the lanes' arrival by less
 # than 4 ps and took their slew from 202 to 25 ps. A register's slow pin is
-# mended by the largest clock buffer at its leaf.
+# first mended by the largest clock buffer at its leaf.
 read_built_constraints
 estimate_parasitics -placement
 
 set block [ord::get_db_block]
-set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
-set slew_limit 60.0
-set sink_masters {lane BUFx12_ASAP7_75t_SL gate BUFx4_ASAP7_75t_SL}
-set leaf_master  BUFx12_ASAP7_75t_SL
+set slew_limit      60.0
+set sink_masters    {lane BUFx12_ASAP7_75t_SL gate BUFx4_ASAP7_75t_SL}
+set leaf_master     BUFx12_ASAP7_75t_SL
+set register_master BUFx4_ASAP7_75t_SL
 
-set slow_pins {}
-foreach pin [concat [get_pins -hierarchical */CLK] [get_pins u_lane*/clk]] {
-  set slew [get_property $pin slew_max_rise]
-  if {$slew ne "" && $slew > $slew_limit} {
-    lappend slow_pins [get_full_name $pin]
+proc slow_clock_pins {limit} {
+  set slow_pins {}
+  foreach pin [concat [get_pins -hierarchical */CLK] [get_pins u_lane*/clk]] {
+    set slew [get_property $pin slew_max_rise]
+    if {$slew ne "" && $slew > $limit} {
+      lappend slow_pins [get_full_name $pin]
+    }
   }
+  return $slow_pins
 }
-puts "clock pins above $slew_limit ps: [llength $slow_pins]"
 
-set index 0
-set resized 0
-foreach name $slow_pins {
-  set iterm  [$block findITerm [string map {[ \\[ ] \\]} $name]]
+proc find_iterm {block name} {
+  set iterm [$block findITerm [string map {[ \\[ ] \\]} $name]]
   if {$iterm eq "NULL"} {
     set iterm [$block findITerm $name]
   }
   if {$iterm eq "NULL"} {
     error "no database pin for $name"
   }
-  set inst   [$iterm getInst]
-  set master [$inst getMaster]
-  set net    [$iterm getNet]
-  if {[$master isBlock] || [string match ICG* [$master getName]]} {
-    set kind   [expr {[$master isBlock] ? "lane" : "gate"}]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [dict get $sink_masters $kind]] clkbuf_sink_$index]
-    set sink_net [odb::dbNet_create $block clknet_sink_$index]
-    $sink_net setSigType CLOCK
-    $iterm disconnect
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $sink_net
-    $iterm connect $sink_net
-    lassign [$iterm getAvgXY] found x y
+  return $iterm
+}
+
+# A buffer of its own beside a sink pin, on the pin's clock net
+proc add_sink_buffer {block master iterm index} {
+  set inst [$iterm getInst]
+  set net  [$iterm getNet]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] clkbuf_sink_$index]
+  set sink_net [odb::dbNet_create $block clknet_sink_$index]
+  $sink_net setSigType CLOCK
+  $iterm disconnect
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $sink_net
+  $iterm connect $sink_net
+  lassign [$iterm getAvgXY] found x y
+  if {[[$inst getMaster] isBlock]} {
     set box [$inst getBBox]
-    if {$kind eq "lane"} {
-      set y [expr {$y > ([$box yMin] + [$box yMax]) / 2 ? $y + 2 * $dbu : $y - 2 * $dbu}]
-    }
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set y [expr {$y > ([$box yMin] + [$box yMax]) / 2 ? $y + 2 * $dbu : $y - 2 * $dbu}]
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+
+set slow_pins [slow_clock_pins $slew_limit]
+puts "clock pins above $slew_limit ps: [llength $slow_pins]"
+
+set index 0
+set resized 0
+foreach name $slow_pins {
+  set iterm  [find_iterm $block $name]
+  set master [[$iterm getInst] getMaster]
+  if {[$master isBlock] || [string match ICG* [$master getName]]} {
+    set kind [expr {[$master isBlock] ? "lane" : "gate"}]
+    add_sink_buffer $block [dict get $sink_masters $kind] $iterm $index
     incr index
   } else {
-    set driver [$net getFirstOutput]
-    set leaf [$driver getInst]
+    set leaf [[[$iterm getNet] getFirstOutput] getInst]
     if {[string match BUFx* [[$leaf getMaster] getName]] && [[$leaf getMaster] getName] ne $leaf_master} {
       $leaf swapMaster [[ord::get_db] findMaster $leaf_master]
       incr resized
@@ -104,18 +119,21 @@ foreach name $slow_pins {
   }
 }
 puts "clock sink buffers: $index, leaf buffers resized: $resized"
+estimate_parasitics -placement
+
+# Registers still slow after their leaf was resized stand far from it, or
+# hang on a delay buffer or a gated clock, so they get a buffer of their own
+# as well (run T19a: 78 such pins after the resize).
+set slow_pins [slow_clock_pins $slew_limit]
+foreach name $slow_pins {
+  add_sink_buffer $block $register_master [find_iterm $block $name] $index
+  incr index
+}
+puts "register sink buffers: [llength $slow_pins]"
 
 detailed_placement
 estimate_parasitics -placement
-
-set slow 0
-foreach pin [concat [get_pins -hierarchical */CLK] [get_pins u_lane*/clk]] {
-  set slew [get_property $pin slew_max_rise]
-  if {$slew ne "" && $slew > $slew_limit} {
-    incr slow
-  }
-}
-puts "clock pins above $slew_limit ps after the drivers: $slow"
+puts "clock pins above $slew_limit ps after the drivers: [llength [slow_clock_pins $slew_limit]]"
 
 # ----------------------------------------------------------------------------
 # Repair on the built trees
