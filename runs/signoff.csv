@@ -2,18 +2,18 @@ name,figure,value
 dftp_lane,bench_full_load_sc_per_kcycle,4190
 dftp_lane,bench_grid_sc_per_kcycle,7846
 dftp_lane,bench_readout_latency_cycles,10
-dftp_lane,cell_area_um2,10017
+dftp_lane,cell_area_um2,10020.4
 dftp_lane,core_area_um2,27137.6
 dftp_lane,die_area_um2,28582.5
 dftp_lane,excepted_endpoints,0
 dftp_lane,exceptions,4
-dftp_lane,hold_slack_ns,0.004066
+dftp_lane,hold_slack_ns,0.004605
 dftp_lane,period_ns,0.8138
-dftp_lane,power_mw,83.8105
-dftp_lane,setup_slack_ns,-0.002284
+dftp_lane,power_mw,83.8139
+dftp_lane,setup_slack_ns,0.000391
 dftp_lane,synth_cells,63690
 dftp_lane,timed_endpoints,40244
-dftp_lane,wire_length_um,416304
+dftp_lane,wire_length_um,416571
 dftp_top,bench_full_load_sc_per_kcycle,4190
 dftp_top,bench_grid_sc_per_kcycle,7846
 dftp_top,bench_readout_latency_cycles,10
