@@ -211,6 +211,14 @@ gets a ``BUFx4`` of its own beside its clock pin, driven by the net that feeds t
 nearest the pin. A first build that hung the SRAMs directly on the nearest leaf put three grid
 banks on one leaf, whose flops then saw 181 ps of clock slew at SS.
 
+Six flops of the processing element's stage 6 (``s6_half`` and the two leg 2 subtract flags)
+feed the carry inputs of all ten rounding adders, and their paths run through a whole 22-bit
+carry chain to stage 7. They take their clock from the net that drives their leaf buffer,
+one buffer earlier than the flops around them, about 40 ps at SS. Their own inputs are decodes
+of registered stage flags with wide margin. Without this step the worst of these paths
+missed by 45.3 ps at global route and by 2.3 ps after the routed ECO (lane L13), and with it
+the lane closes at +0.4 ps (lane L14).
+
 After the tree the SDC is read again, so that the port budgets count from the mean clock
 arrival, and setup and hold are repaired with SS and FF loaded together, with a hold margin of
 12 ps. The hold buffers ``HB1xp67`` to ``HB4xp67`` are freed from the platform's bar on ``xp``
