@@ -77,12 +77,14 @@ proc swap_to_slower {inst} {
 }
 
 # One gate of the worst path to each failing hold endpoint, nearest the
-# endpoint, whose output keeps the setup margin at every corner. The launching
-# flop and the clock tree stay as they are. A path lists its pins from the
-# endpoint back to the clock source, so the walk starts past the endpoint and
-# stops at the launching flop. The paths are read to names before any slack
-# is asked for or any cell swapped, because either leaves the found paths
-# stale.
+# endpoint, that is not at its slowest flavour and whose output keeps the
+# setup margin at every corner. Where no gate qualifies, the launching flop
+# is taken under the same rule (run T19: three register-port read paths whose
+# gates were all at RVT). The clock tree stays as it is. A path lists its pins
+# from the endpoint back to the clock source, so the walk starts past the
+# endpoint and stops at the launching flop. The paths are read to names before
+# any slack is asked for or any cell swapped, because either leaves the found
+# paths stale.
 proc slow_down_hold_paths {corner setup_margin passes} {
   set total 0
   for {set pass 0} {$pass < $passes} {incr pass} {
@@ -95,6 +97,10 @@ proc slow_down_hold_paths {corner setup_margin passes} {
           break
         }
         set inst [get_cells -of_objects $pin]
+        if {[regexp {^(DFF|SDF)} [get_property $inst ref_name]] &&
+            [get_property $pin direction] eq "output"} {
+          lappend outputs [get_full_name $pin]
+        }
         if {[regexp {^(DFF|SDF|DHL|DLL|ICG|dftp_lane)} [get_property $inst ref_name]] ||
             [regexp {^(clkbuf|clkload|delaybuf)} [get_full_name $inst]]} {
           break
@@ -109,7 +115,8 @@ proc slow_down_hold_paths {corner setup_margin passes} {
     foreach outputs $paths {
       foreach pin_name $outputs {
         set setup_slack [get_property [get_pins $pin_name] slack_max]
-        if {$setup_slack ne "" && $setup_slack > $setup_margin} {
+        set cell [get_property [get_cells -of_objects [get_pins $pin_name]] ref_name]
+        if {$setup_slack ne "" && $setup_slack > $setup_margin && ![string match *_ASAP7_75t_R $cell]} {
           set name [get_full_name [get_cells -of_objects [get_pins $pin_name]]]
           if {[lsearch -exact $chosen $name] < 0} {
             lappend chosen $name
