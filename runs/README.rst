@@ -84,6 +84,17 @@ S18   2026-12-23  top    crossings   --        --      --         --        --  
 F5    2026-12-23  both   flat        -49.7     -240.9  -9.2       --        --     --        ff1b0d4      top_fourth_route.rst
 T18   2026-12-23  top    GDS (12)    +25.3     0       +3.1       0         0      --        4f77043      top_fourth_route.rst
 S19   2026-12-23  top    timing      +22.4     0       +3.1       --        --     --        4f77043      top_fourth_route.rst
+M4    2026-12-24  top    mutants     --        --      --         --        --     --        f0d1505      fifth_pass.rst
+M5    2026-12-24  top    mutants     --        --      --         --        --     --        d087a11      fifth_pass.rst
+L13c  2026-12-24  lane   GDS (12)    -2.3      --      +4.1       0         0      --        f0d1505      fifth_pass.rst
+L14a  2026-12-24  lane   det. route  -29.5     --      --         0         --     --        uncommitted  fifth_pass.rst
+L14   2026-12-24  lane   GDS (12)    +0.4      --      +4.6       0         0      --        fba7db6      fifth_pass.rst
+S20   2026-12-24  lane   sign-off    +0.4      0       +4.6       --        0      --        fba7db6      fifth_pass.rst
+T19a  2026-12-24  top    clock tree  --        --      --         --        --     --        a728146      fifth_pass.rst
+T19   2026-12-24  top    GDS (12)    +19.7     0       +1.1       0         0      --        fa1e85b      fifth_pass.rst
+S21   2026-12-24  top    sign-off    +19.7     0       +1.1       --        0      --        fa1e85b      fifth_pass.rst
+F6    2026-12-24  both   flat        +0.4      0       -16.7      --        --     --        fa1e85b      fifth_pass.rst
+T20   2026-12-24  top    global rt.  -17.6     -71.3   +7.7       0         --     --        aabd201      fifth_pass.rst
 ====  ==========  =====  ==========  ========  ======  =========  ========  =====  ========  ===========  ==========================
 
 (1) Global routing without the clock net, which has no tree yet.
