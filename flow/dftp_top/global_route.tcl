@@ -55,32 +55,6 @@ global_route -congestion_iterations 50 -congestion_report_file $reports/5_1_cong
 # this repair made no step in 20 minutes (run T11).
 estimate_parasitics -global_routing
 repair_design -slew_margin 20 -cap_margin 20
-
-# repair_design leaves a lane input alone up to the 80 ps that the lane's
-# Liberty allows, and the routed wires of run T19 came out up to 42% slower
-# than this estimate (u_lane4/sym_data[26]: 63.9 ps here, 90.7 ps routed).
-# Every buffer that drives a lane input above 80 / 1.42 = 56 ps is made the
-# largest one.
-set lane_input_target 56.0
-set upsized 0
-foreach pin [get_pins u_lane*/*] {
-  if {[get_property $pin direction] ne "input" || [get_property $pin name] eq "clk"} {
-    continue
-  }
-  set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
-  if {$slew <= $lane_input_target} {
-    continue
-  }
-  foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
-    set inst [get_cells -of_objects $driver]
-    if {[regexp {^BUFx[0-9]+f?_ASAP7_75t_(L|R|SL)$} [get_property $inst ref_name] -> flavour] &&
-        ![string match BUFx12f_* [get_property $inst ref_name]]} {
-      replace_cell $inst BUFx12f_ASAP7_75t_$flavour
-      incr upsized
-    }
-  }
-}
-puts "lane input drivers upsized: $upsized"
 repair_timing -setup -setup_margin 40 -repair_tns 100 -skip_pin_swap
 repair_timing -hold -hold_margin 10 -max_buffer_percent 5
 detailed_placement
