@@ -94,7 +94,8 @@ T19a  2026-12-24  top    clock tree  --        --      --         --        --  
 T19   2026-12-24  top    GDS (12)    +19.7     0       +1.1       0         0      --        fa1e85b      fifth_pass.rst
 S21   2026-12-24  top    sign-off    +19.7     0       +1.1       --        0      --        fa1e85b      fifth_pass.rst
 F6    2026-12-24  both   flat        +0.4      0       -16.7      --        --     --        fa1e85b      fifth_pass.rst
-T20   2026-12-24  top    global rt.  -17.6     -71.3   +7.7       0         --     --        aabd201      fifth_pass.rst
+T20   2026-12-24  top    ECO (12)    +21.2     0       +3.2       0         0      --        aabd201      fifth_pass.rst
+S22   2026-12-24  top    timing      --        --      --         --        --     --        aabd201      fifth_pass.rst
 ====  ==========  =====  ==========  ========  ======  =========  ========  =====  ========  ===========  ==========================
 
 (1) Global routing without the clock net, which has no tree yet.

@@ -195,7 +195,24 @@ global route's estimate of these wires was up to 42% below the routed figure
 tree stage with every buffer that drives a lane input above 80 / 1.42 = 56 ps at global route
 made ``BUFx12f`` (111 buffers). Its global route ended with no overflow, -17.6 ps setup and
 +7.7 ps hold, and 46 lane inputs still above 56 ps on the estimate (worst 73.0 ps, against
-141 and 79.4 ps on T19). Its detailed route was running when this pass ended.
+141 and 79.4 ps on T19). Its detailed route took 95 minutes on 7 threads and ended with
+no violation, and its ECO left +21.2 ps setup and +3.2 ps hold on the flow's extraction. A
+timing-only sign-off S22 (``signoff run --only timing -j 12`` on a copy of the configuration
+that names T20's files) gave:
+
+.. code-block:: text
+
+   FAIL  electrical   7 of 13 items passed, 108 s
+           fail slew/func/SS: 20 pins over; worst _28725_/A2 0.3846 ns (at most 0.32), _28685_/A2 0.3843 ns (at most 0.32)
+   PASS  slack        30 of 30 items passed, 108 s
+   PASS  clocks       16 of 16 items passed, 331 s
+
+Three lane inputs stay over 80 ps (worst ``u_lane4/sym_data[22]`` at 88.0 ps, against 18 and
+98.8 ps in S21), but 17 inputs of one net, ``net11195``, a ``BUFx6f`` with 39 loads and
+46 to 62 fF, reach 384.6 ps against the 320 ps limit. T19 has no such net, and the repair
+after the new step left it unbuffered. The step was taken back (commit af83876), so that the
+checkout builds T19. The next attempt repeats ``repair_design`` after the upsizing, so that
+the nets that feed the new buffers are repaired as well.
 
 The top's own scripts on T19: the scan shift simulation passes through the eight chains
 (85,109 flops with the lanes' netlists), ``check_targets.tcl`` gives an aspect ratio of 2.11,
@@ -224,6 +241,6 @@ the top's was not settled in this pass. The worst hold across a lane edge, -8.0 
 7. Not Done
 ===========
 
-T20 has no detailed route result, ECO or sign-off. The latency, four-state reset and reference
+T20 has no full sign-off, and its failing net was not traced further than its load. The latency, four-state reset and reference
 model checks were not run again, since the RTL is unchanged; CI runs them. The cause of the
 -1,330 ps worst setup slack that the top's ECO reports at its start was not traced.

@@ -77,8 +77,10 @@ Open, with the runs that show them:
 - Top electrical (S21 on T19): 18 lane input pins over the 80 ps `max_transition` of the
   lanes' Liberty at SS, worst `u_lane0/sym_data[20]` at 98.8 ps, driven by `BUFx3` to `BUFx6`
   buffers at the spine's west end. The global route's estimate was up to 42% below the routed
-  figure. Run T20 makes every buffer that drives a lane input above 56 ps at global route the
-  largest buffer (111 of them); its route had not been signed off when this pass ended.
+  figure. Run T20 made every buffer that drives a lane input above 56 ps at global route the
+  largest buffer (111 of them): 3 lane inputs stayed over (88.0 ps), but one 39-load net
+  reached 384.6 ps against 320 ps (timing-only sign-off S22), so the step was taken back.
+  The next attempt repairs again after the upsizing.
 - Flat timing F6: hold at FF misses by 16.7 ps on the top's west-stream input ports, whose
   reference in the flat run (353.5 ps) lies 103 ps before the capturing flops' clock, and by
   8.0 ps across the edge of `u_lane4` into `u_readout.return_data_q[137]`.
