@@ -48,6 +48,25 @@ for {set column 1} {$column < 4} {incr column} {
   }
 }
 
+# The edge strips carry the outer lanes' west and east pins, up to 50 um from
+# the last buffer in the spine. On M3 such wires reached 68 ps of slew at SS on
+# the estimate against the 56 ps that the repair aims at, and 23 pins missed it
+# (run T22), so the strips beside the lanes are closed to M3 as well.
+set die [$block getDieArea]
+foreach {name side} {u_lane0 west u_lane4 west u_lane3 east u_lane7 east} {
+  set lane [[$block findInst $name] getBBox]
+  if {$side eq "west"} {
+    set west [ord::dbu_to_microns [$die xMin]]
+    set east [expr {[ord::dbu_to_microns [$lane xMin]] + $overlap}]
+  } else {
+    set west [expr {[ord::dbu_to_microns [$lane xMax]] - $overlap}]
+    set east [ord::dbu_to_microns [$die xMax]]
+  }
+  set south [ord::dbu_to_microns [$lane yMin]]
+  set north [ord::dbu_to_microns [$lane yMax]]
+  set_global_routing_region_adjustment [list $west $south $east $north] -layer M3 -adjustment 1.0
+}
+
 pin_access
 global_route -congestion_iterations 50 -congestion_report_file $reports/5_1_congestion.rpt \
   -critical_nets_percentage 10 -verbose
@@ -69,6 +88,16 @@ detailed_placement
 # is routed again.
 global_route -congestion_iterations 50 -congestion_report_file $reports/5_1_congestion_repair.rpt \
   -critical_nets_percentage 10 -verbose
+
+# The full route changes wire lengths again, and with no repair after it a
+# 39-load spine net routed to 352.7 ps of slew at SS against 320 ps (its
+# estimate here was 321.9 ps, run T21). Slew is therefore repaired once more
+# on this route, and only the nets that it touched are routed again.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design -slew_margin 20 -cap_margin 20
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_1_congestion_final.rpt -verbose
 
 check_placement -verbose
 estimate_parasitics -global_routing
