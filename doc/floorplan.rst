@@ -499,7 +499,12 @@ the global route of T7 fills to 28% on M2 and M4 and 21% on M6, without overflow
 The wires into the lanes' west inputs run 60 to 80 um from the spine's west end, and their
 resistance sets the edge at the lane pin more than their driver does. Routed, they came out
 with up to 1.42 times the edge of the global route's estimate (run T19), so the repair at
-global route holds the lane inputs to 56 ps against the model's 80 ps.
+global route holds the lane inputs to 56 ps against the model's 80 ps. The edge strips have no
+rows, so no buffer can stand beside those pins, and the strips beside the outer lanes are
+closed to M3 at global route. The wires then take M5, and the lane inputs above 56 ps on the
+estimate fell from 23 to 8 (runs T22 and T23). Closing M5 as well sent them to M7 through via
+stacks and detours, and 36 missed. Slew is repaired once more after the stage's last full
+route, and only the nets that this repair changed are routed again (run T22).
 
 The lane's timing model counts its clock-to-output arcs later than the flat netlist does: on
 run T19 the top read +2.4 ps of hold into ``u_readout.return_data_q[137]`` where flat timing

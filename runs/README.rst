@@ -103,6 +103,9 @@ T21f  2026-12-24  top    ECO (11)    +20.4     0       +3.6       --        32  
 S24   2026-12-24  top    timing      +20.4     0       +3.6       --        --     --        37291c1      sixth_pass.rst
 F7    2026-12-24  both   flat        +0.4      0       -8.0       --        --     --        e7c4d94      sixth_pass.rst
 F8    2026-12-24  both   flat        +0.4      0       +4.3       --        --     --        8777a6a      sixth_pass.rst
+S25   2026-12-24  lane   sign-off    +0.4      0       +4.6       --        0      --        af3bb72      seventh_pass.rst
+T22   2026-12-24  top    global rt.  -15.4     -32.7   -4.6       0         --     234,879   uncommitted  seventh_pass.rst
+T23   2026-12-24  top    global rt.  -6.1      -8.6    +3.0       0         --     234,884   2b2fe01      seventh_pass.rst
 ====  ==========  =====  ==========  ========  ======  =========  ========  =====  ========  ===========  ==========================
 
 (1) Global routing without the clock net, which has no tree yet.

@@ -1,0 +1,107 @@
+.. ----------------------------------------------------------------------------
+.. seventh_pass.rst : lane S25, top T22 and T23
+.. ----------------------------------------------------------------------------
+
+===================================================
+Slew Repair After the Last Route, Edge-Strip Layers
+===================================================
+
+The build folder of the last pass was gone, so both levels were rebuilt from the checkout.
+The lane (``make lane LANE_THREADS=8``) repeats L14 exactly: setup +0.4 ps at SS and hold
++4.6 ps at FF after its ECO, 0 router violations. Its detailed route took 74 minutes on 8
+threads, against 33 minutes for L14 on the same count. The top was built on it from
+synthesis (``make NUM_CORES=8`` to the global route).
+
+1. Lane Sign-off S25
+====================
+
+S25 (``signoff run signoff/dftp_lane.toml -j 5 --record``, commit af3bb72, beside the top's
+placement) repeats S20:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 758 s
+   PASS  slack        36 of 36 items passed, 761 s
+   PASS  drc          3 of 3 items passed, 3045 s
+   PASS  mutants      2 of 2 items passed, 3163 s
+   figures: ... power_mw=83.814 period_ns=0.8138 setup_slack_ns=0.000391 hold_slack_ns=0.004605 timed_endpoints=40244
+   SIGNOFF PASS dftp_lane: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Its figures equal S20's in every digit, so ``runs/signoff.csv`` did not change.
+
+2. Slew Repair After the Last Global Route (T22)
+================================================
+
+In T21 the global-route stage repaired slew, then setup and hold, legalized, and routed the
+whole design again with no repair after it. ``net11195`` came out of that route at 321.9 ps on
+the estimate and 352.7 ps on the routed wires, against 320 ps. The stage now repairs slew
+once more on the last route, with the same 20% margin, and routes only the nets that this
+repair and the legalizer touched (commit 2b2fe01):
+
+.. code-block:: text
+
+   [INFO RSZ-0034] Found 115 slew violations.
+   [INFO RSZ-0038] Inserted 126 buffers in 114 nets.
+   [INFO GRT-0009] rerouting 2695 nets.
+   Total          7881113       1417220           17.98%             0 /  0 /  0
+
+After it no pin other than a lane input is over its limit on the estimate. The lane inputs
+are not mended by it: 23 of them stay above the 56 ps that the repair aims at, the worst
+``u_lane4/sym_valid`` at 68.0 ps. Every one of them belongs to a lane beside an edge strip
+(``u_lane0``, ``u_lane4``, ``u_lane3``, ``u_lane7``), none to a lane beside a channel. Their
+last buffer stands in the spine, since the strips have no rows, and its wire runs up to 50 um
+along the lane's edge to the pin. The guide of ``u_lane4/sym_data[19]`` shows 20 um on M2 in
+the spine and 50 um on M5 in the strip:
+
+.. code-block:: text
+
+   5700 206910 25650 207480 M2
+   5700 208050 6270 258210 M5
+   5700 257640 10260 258210 M4
+
+The channels are closed to M3 over the lanes' height (section 3.3 of the floorplan
+document), and their lanes' inputs all pass, so the wires in the strips were looked at next.
+
+3. Edge Strips Closed to M3 (T23)
+=================================
+
+Two global routes were made on T22's database in sessions of their own, one with the stage's
+regions and one with M3 closed in the strips beside the four outer lanes as well. A third,
+on T23's database below, closed M3 and M5 there, which sends the strip's vertical wires to
+M7. The lane inputs above 56 ps on the estimate, with no repair after the route, are listed
+below.
+
+===========================  ==============  ==============  ==============
+Figure                       Stage regions   M3 closed       M3 and M5
+                                                             closed
+===========================  ==============  ==============  ==============
+Lane inputs above 56 ps      31              8               36
+Worst                        64.6 ps         85.8 ps         86.4 ps
+Overflow                     0               0               0
+===========================  ==============  ==============  ==============
+
+With M3 closed most wires take M5 and pass. M7 needs a via stack at both ends of the strip
+and a detour, so closing M5 as well made things worse. The stage now closes M3 in the strips
+(commit 2b2fe01). T23 is T22 with that change, from the same tree stage:
+
+=============================  ==============  ==============  ==============
+Figure                         T21             T22             T23
+=============================  ==============  ==============  ==============
+Slew repair, first             589 buffers in  589 buffers in  599 buffers in
+                               514 nets        514 nets        522 nets
+Hold buffers                   206             206             237
+Slew repair after the last     --              126 buffers in  133 buffers in
+route                                          114 nets        116 nets
+Setup (SS)                     -8.5 ps         -15.4 ps        -6.1 ps
+Hold (FF) (1)                  -4.7 ps         -4.6 ps         +3.0 ps
+Lane inputs above 56 ps on     28 (63.5 ps)    23 (68.0 ps)    8 (64.2 ps)
+the estimate
+Other pins over their limit    1 net (321.9    0               0
+on the estimate                ps)
+Overflow                       0               0               0
+=============================  ==============  ==============  ==============
+
+(1) With the 0.88 derate on the lanes' models.
+
+The eight lane inputs left above 56 ps are all on ``u_lane0`` and ``u_lane4`` at the west
+edge.

@@ -10,15 +10,18 @@ and a register port on its own 100 MHz clock.
 
 **Status: not signed off.** The lane is signed off: its run L14 (`runs/fifth_pass.rst`) gives
 the six stage-6 flops that feed the rounding adders' carry inputs their clock one buffer
-early, and its sign-off run S20 ends SIGNOFF PASS with 27 items passed (setup +0.4 ps at SS,
-hold +4.6 ps at FF). The top's last full sign-off, S21 on run T19, ends SIGNOFF OPEN with 28
-items passed and electrical open on 18 lane inputs above their 80 ps limit. Run T21
+early, and its sign-off runs S20 and S25 end SIGNOFF PASS with 27 items passed (setup +0.4 ps
+at SS, hold +4.6 ps at FF). The top's last full sign-off, S21 on run T19, ends SIGNOFF OPEN
+with 28 items passed and electrical open on 18 lane inputs above their 80 ps limit. Run T21
 (`runs/sixth_pass.rst`) repairs the lane inputs to 56 ps at global route and keeps a hold
 margin on the lanes' outputs. Its timing-only sign-off S23 passes slack (+20.2 ps setup at
 SS, +4.7 ps hold at FF) and clocks, and fails electrical on 17 pins: 15 loads of one
 39-load net in the spine at up to 352.7 ps against 320 ps, and two lane inputs at 80.9 ps.
-T21 has no full sign-off yet. Flat timing F8 on S20 and S23 passes at SS and FF (+8.3 ps hold across
-the lane edges at FF). Every miss stands in `signoff/pending`.
+Run T23 (`runs/seventh_pass.rst`) repairs slew once more after the global route's last route
+and closes M3 in the edge strips, which leaves 8 lane inputs above 56 ps on the estimate
+(worst 64.2 ps) and no other pin over its limit. T21 and T23 have no full sign-off yet. Flat
+timing F8 on S20 and S23 passes at SS and FF (+8.3 ps hold across the lane edges at FF).
+Every miss stands in `signoff/pending`.
 
 **RTL freeze: commit fb65ce9.** The top's logic is that of commit c0ced1d and the lane's that
 of commit 1560b5c; fb65ce9 only holds two assertions of the engine until a reset has been
@@ -79,8 +82,12 @@ Open, with the runs that show them:
   route was 321.9 ps, and no repair follows that route. A routed ECO that gave the 31 nets
   nearest their limits double-width wires (T21f) brought every lane input within its limit
   but the net only to 331.5 ps, and left 32 router markers, so it was taken back.
-- T21 has no full sign-off. Its DRC, LVS, IR drop, power and mutation figures stand on S21
-  (T19), and flat timing F8 read the extraction of the timing-only run S23.
+- T23 (`runs/seventh_pass.rst`) repairs slew after the global route's last route and closes
+  M3 in the edge strips beside the outer lanes. Its global route leaves 8 inputs of `u_lane0`
+  and `u_lane4` above the 56 ps aim (worst 64.2 ps), whose routed edge may still exceed 80 ps,
+  because the strips have no rows for a buffer beside those pins.
+- T21 and T23 have no full sign-off. The top's DRC, LVS, IR drop, power and mutation figures
+  stand on S21 (T19), and flat timing F8 read the extraction of the timing-only run S23.
 
 ## Test
 
