@@ -105,3 +105,69 @@ Overflow                       0               0               0
 
 The eight lane inputs left above 56 ps are all on ``u_lane0`` and ``u_lane4`` at the west
 edge.
+
+4. T23 Routed and Timing-Only Sign-off S26
+==========================================
+
+T23's detailed route (``make NUM_CORES=12 top``) took 146 minutes on 12 threads and ended
+with 0 violations (T21: 64 minutes). On the flow's extraction, before the ECO, no lane input
+was over 80 ps and five other pins were over 320 ps (worst ``_20222_/B1`` at 343.9 ps). The
+ECO swapped 253 cells for setup, 2 drivers for slew, 9 lane clock buffers and 9 cells for
+hold, and its own report after the swaps lists no slew violation.
+
+S26 (``signoff run signoff/dftp_top.toml --only timing -j 14``, commit b313127, T23):
+
+.. code-block:: text
+
+   FAIL  electrical   13 of 14 items passed, 207 s
+           fail pending/*: nothing fails under the pending row dftp_top:electrical: remove the row
+   PASS  slack        30 of 30 items passed, 208 s
+   PASS  clocks       16 of 16 items passed, 610 s
+   figures: period_ns=0.8138 setup_slack_ns=0.026772 hold_slack_ns=9.4e-05 timed_endpoints=36814
+
+Electrical fails only on its pending row, which has nothing left under it, so the row is
+removed. The figures are listed below.
+
+=============================  ==============  ==============
+Figure (functional mode)       S23 (T21)       S26 (T23)
+=============================  ==============  ==============
+Setup, SS / TT / FF            +20.2 / +127.5  +26.8 / +126.2
+                               / +163.4 ps     / +161.1 ps
+Hold, SS / TT / FF             +18.8 / +11.1   +21.5 / +13.0
+                               / +4.7 ps       / +0.1 ps
+Pins over their slew limit     17              0
+Worst lane input (SS)          80.9 ps         79.0 ps
+=============================  ==============  ==============
+
+The FF hold figure is 0.1 ps, on ``u_cfg_bus.rdata_q[7]`` into ``u_reg_core.rdata_q[7]``, and
+the worst lane input ``u_lane4/sym_data[19]`` is 1 ps inside its limit. Both pass with no
+margin to spare.
+
+``check_targets.tcl`` on T23 passes: aspect ratio 2.11, channels 11.484 to 11.532 um, SLVT
+12.4% of 37,350 cells.
+
+5. Flat Timing F9
+=================
+
+F9 (``make flat`` with ``FLAT_TOP_OUT`` set to S26's outputs, on S25's lane) at SS:
+
+.. code-block:: text
+
+   ok   setup worst 0.4 ps, total 0.0 ps
+   ok   hold worst 20.1 ps, total 0.0 ps
+        setup across lanes 29.6 ps, g_stream[7].u_channel.lane_data_q[0]$_DFF_P_/QN (top) to u_lane7/sym_data_q[0]$_DFF_P_/D (u_lane7)
+        hold across lanes 30.0 ps, u_lane7/u_registers.cfg_rdata[23]$_DFF_P_/QN (u_lane7) to u_cfg_bus.g_lane[7].lane_rdata_q[23]$_DFF_P_/D (top)
+   flat_timing SS: all passed
+
+The FF run of F9 had not finished when this pass ended, so hold at FF across both levels
+stands on F8 (T21, +4.3 ps).
+
+6. Not Done
+===========
+
+T23 has no full sign-off: on this machine its detailed route took 146 minutes, and a full
+top run (75 minutes at 8 jobs on earlier machines, DRC alone 69) did not fit the pass. DRC,
+LVS, IR drop, power and mutants therefore stand on S21 (T19). The scan shift simulation was
+not run on T23's netlist, and flat timing at FF did not finish. The top's FF hold (+0.1 ps)
+and its worst lane input (1 ps inside its limit) pass without margin, so a full run may find
+either one over.

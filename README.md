@@ -18,10 +18,12 @@ margin on the lanes' outputs. Its timing-only sign-off S23 passes slack (+20.2 p
 SS, +4.7 ps hold at FF) and clocks, and fails electrical on 17 pins: 15 loads of one
 39-load net in the spine at up to 352.7 ps against 320 ps, and two lane inputs at 80.9 ps.
 Run T23 (`runs/seventh_pass.rst`) repairs slew once more after the global route's last route
-and closes M3 in the edge strips, which leaves 8 lane inputs above 56 ps on the estimate
-(worst 64.2 ps) and no other pin over its limit. T21 and T23 have no full sign-off yet. Flat
-timing F8 on S20 and S23 passes at SS and FF (+8.3 ps hold across the lane edges at FF).
-Every miss stands in `signoff/pending`.
+and closes M3 in the edge strips beside the outer lanes. Its timing-only sign-off S26 passes
+slack (+26.8 ps setup at SS, +0.1 ps hold at FF), clocks and electrical (0 pins over, worst
+lane input 79.0 ps against 80 ps), so `signoff/pending` is empty. T23 has no full sign-off
+yet, so the top is not signed off. Flat timing F9 on S25 and S26 passes at SS (+20.1 ps hold,
++29.6 ps setup across the lane edges). A miss of the next full run goes into
+`signoff/pending`.
 
 **RTL freeze: commit fb65ce9.** The top's logic is that of commit c0ced1d and the lane's that
 of commit 1560b5c; fb65ce9 only holds two assertions of the engine until a reset has been
@@ -39,23 +41,23 @@ gives them 57.9% (run L14, 52 to 60% allowed).
 ## Targets and results
 
 The targets of the specification are listed below with the measured results. The lane's
-figures come from its sign-off run S20 on run L14 (extracted parasitics, SS 0.63 V 100 C, TT
-and FF, 5% OCV, 25 ps setup and 8 ps hold uncertainty), the top's timing from the
-timing-only sign-off S23 on run T21, and its DRC, LVS, IR drop and power from its last full
+figures come from its sign-off runs S20 and S25 on run L14 (extracted parasitics, SS 0.63 V
+100 C, TT and FF, 5% OCV, 25 ps setup and 8 ps hold uncertainty), the top's timing from the
+timing-only sign-off S26 on run T23, and its DRC, LVS, IR drop and power from its last full
 sign-off S21 on run T19. The runs are described in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Setup, lane | slack >= 0 | +0.4 ps at SS, +123.0 ps at TT, +166.5 ps at FF | S20 |
 | Hold, lane, SS and FF | slack >= 0 | +19.0 ps at SS, +4.6 ps at FF | S20 |
-| Setup, top | slack >= 0 | +20.2 ps at SS, +127.5 ps at TT, +163.4 ps at FF | S23 |
-| Hold, top, SS and FF | slack >= 0 | +18.8 ps at SS, +4.7 ps at FF | S23 |
+| Setup, top | slack >= 0 | +26.8 ps at SS, +126.2 ps at TT, +161.1 ps at FF | S26 |
+| Hold, top, SS and FF | slack >= 0 | +21.5 ps at SS, +0.1 ps at FF | S26 |
 | Setup and hold, flat across both levels | slack >= 0 | setup +0.4 ps at SS; hold +18.8 ps at SS, +4.3 ps at FF | F8 |
-| Core clock `clk` | 0.8138 ns | met at both levels | S20, S23 |
-| SLVT share of cells | at most 35% | lane 6.5% routed, top 12.5% routed | `check_targets.tcl` on L14 and T21 |
+| Core clock `clk` | 0.8138 ns | met at both levels | S25, S26 |
+| SLVT share of cells | at most 35% | lane 6.5% routed, top 12.4% routed | `check_targets.tcl` on L14 and T23 |
 | Lane utilization | 54% | 57.9% at the held outline (52 to 60% allowed) | `check_targets.tcl` on L14 |
-| Top channels between lanes | at most 12 um | 11.484 to 11.532 um | `check_targets.tcl` on T21 |
-| Top aspect ratio | about 2 | 2.11 | `check_targets.tcl` on T21 |
+| Top channels between lanes | at most 12 um | 11.484 to 11.532 um | `check_targets.tcl` on T23 |
+| Top aspect ratio | about 2 | 2.11 | `check_targets.tcl` on T23 |
 | Static IR drop (top 2.0%, lane 1.0%) | at most 3% | lane 0.60% VDD; top 1.41% VDD, 1.34% VSS of its 2.0% share; 2.01% for both levels | S20, S21 |
 | Scatter latency | at most 8 cycles | 5 cycles | `tests/latency` |
 | Readout latency, `ifft_req` to first word | at most 11 cycles | 10 cycles | bench, every run |
@@ -76,18 +78,10 @@ mutation checks pass at both levels (lane 100% and 100%, top 27 of 30 and 16 of 
 
 Open, with the runs that show them:
 
-- Top electrical (S23 on T21): 15 loads of `net11195`, a `BUFx6f` with 39 loads spread
-  across the spine, see up to 352.7 ps at SS against 320 ps, and `u_lane4/sym_data[19]` and
-  `[29]` 80.9 and 80.6 ps against 80 ps. The net's estimate after the global route's last
-  route was 321.9 ps, and no repair follows that route. A routed ECO that gave the 31 nets
-  nearest their limits double-width wires (T21f) brought every lane input within its limit
-  but the net only to 331.5 ps, and left 32 router markers, so it was taken back.
-- T23 (`runs/seventh_pass.rst`) repairs slew after the global route's last route and closes
-  M3 in the edge strips beside the outer lanes. Its global route leaves 8 inputs of `u_lane0`
-  and `u_lane4` above the 56 ps aim (worst 64.2 ps), whose routed edge may still exceed 80 ps,
-  because the strips have no rows for a buffer beside those pins.
-- T21 and T23 have no full sign-off. The top's DRC, LVS, IR drop, power and mutation figures
-  stand on S21 (T19), and flat timing F8 read the extraction of the timing-only run S23.
+- T23 has no full sign-off. The top's DRC, LVS, IR drop, power and mutation figures stand on
+  S21 (T19), and its scan shift simulation was last run on T21. Its FF hold (+0.1 ps) and
+  worst lane input (79.0 ps against 80 ps) pass without margin.
+- Flat timing at FF was not run on T23's files; F8 on T21 passed at FF with +4.3 ps.
 
 ## Test
 
@@ -137,7 +131,7 @@ Every result is rebuilt from the committed files by `make`. The thread count is 
 
 The top is built after the lane, because it reads the lane's LEF and Liberty views.
 Detailed routing of the lane took 33 minutes on 8 threads (L14), and that of the top 64
-minutes on 12 threads (T21).
+minutes on 12 threads (T21). On the machine of run T23 they took 74 and 146 minutes.
 
 ## Documents
 
