@@ -107,7 +107,7 @@ S25   2026-12-24  lane   sign-off    +0.4      0       +4.6       --        0   
 T22   2026-12-24  top    global rt.  -15.4     -32.7   -4.6       0         --     234,879   uncommitted  seventh_pass.rst
 T23   2026-12-24  top    GDS (11)    +26.8     0       +0.1       0         0      234,884   2b2fe01      seventh_pass.rst
 S26   2026-12-24  top    timing      +26.8     0       +0.1       --        --     --        b313127      seventh_pass.rst
-F9    2026-12-24  both   flat (13)   +0.4      0       +20.1      --        --     --        b313127      seventh_pass.rst
+F9    2026-12-24  both   flat        +0.4      0       -1.5       --        --     --        b313127      seventh_pass.rst
 ====  ==========  =====  ==========  ========  ======  =========  ========  =====  ========  ===========  ==========================
 
 (1) Global routing without the clock net, which has no tree yet.
@@ -122,7 +122,6 @@ F9    2026-12-24  both   flat (13)   +0.4      0       +20.1      --        --  
 (10) Stopped by the machine's memory in its detailed route, beside the top's sign-off.
 (11) From a timing-only sign-off run on the ECO's database.
 (12) The flow's own figures after its ECO, on its own extraction.
-(13) At SS only; the FF run did not finish within the pass.
 
 From L4 on, setup is at SS and hold at FF, after the clock tree, with placement or global-route
 parasitics until S1, which extracts the routed lane. The DRC column counts the router's

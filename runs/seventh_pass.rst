@@ -159,8 +159,18 @@ F9 (``make flat`` with ``FLAT_TOP_OUT`` set to S26's outputs, on S25's lane) at 
         hold across lanes 30.0 ps, u_lane7/u_registers.cfg_rdata[23]$_DFF_P_/QN (u_lane7) to u_cfg_bus.g_lane[7].lane_rdata_q[23]$_DFF_P_/D (top)
    flat_timing SS: all passed
 
-The FF run of F9 had not finished when this pass ended, so hold at FF across both levels
-stands on F8 (T21, +4.3 ps).
+At FF it fails by 1.5 ps:
+
+.. code-block:: text
+
+   FAIL hold worst -1.5 ps, total -2.6 ps
+        hold across lanes 5.9 ps, u_lane1/u_mapper.tx_word[10]$_DFF_P_/QN (u_lane1) to u_xbar.g_source[1].u_queue.second_word_q[10]$_DFFE_PP_/D (top)
+   flat_timing FF: 1 failed
+
+The miss lies inside the top, not across a lane edge. The script names only the worst path
+across the edges, so its endpoint was not read in this pass. S26 gives the top +0.1 ps of hold
+at FF on its lane models. Whether the two are the same path was not checked. The miss stands in
+``signoff/pending`` under ``flat_timing``.
 
 6. Not Done
 ===========
@@ -168,6 +178,6 @@ stands on F8 (T21, +4.3 ps).
 T23 has no full sign-off: on this machine its detailed route took 146 minutes, and a full
 top run (75 minutes at 8 jobs on earlier machines, DRC alone 69) did not fit the pass. DRC,
 LVS, IR drop, power and mutants therefore stand on S21 (T19). The scan shift simulation was
-not run on T23's netlist, and flat timing at FF did not finish. The top's FF hold (+0.1 ps)
+not run on T23's netlist. The top's FF hold (+0.1 ps)
 and its worst lane input (1 ps inside its limit) pass without margin, so a full run may find
 either one over.

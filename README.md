@@ -20,10 +20,10 @@ SS, +4.7 ps hold at FF) and clocks, and fails electrical on 17 pins: 15 loads of
 Run T23 (`runs/seventh_pass.rst`) repairs slew once more after the global route's last route
 and closes M3 in the edge strips beside the outer lanes. Its timing-only sign-off S26 passes
 slack (+26.8 ps setup at SS, +0.1 ps hold at FF), clocks and electrical (0 pins over, worst
-lane input 79.0 ps against 80 ps), so `signoff/pending` is empty. T23 has no full sign-off
-yet, so the top is not signed off. Flat timing F9 on S25 and S26 passes at SS (+20.1 ps hold,
-+29.6 ps setup across the lane edges). A miss of the next full run goes into
-`signoff/pending`.
+lane input 79.0 ps against 80 ps), so its row left `signoff/pending`. T23 has no full
+sign-off yet, so the top is not signed off. Flat timing F9 on S25 and S26 passes at SS and
+misses hold at FF by 1.5 ps inside the top (+5.9 ps across the lane edges). Every miss stands
+in `signoff/pending`.
 
 **RTL freeze: commit fb65ce9.** The top's logic is that of commit c0ced1d and the lane's that
 of commit 1560b5c; fb65ce9 only holds two assertions of the engine until a reset has been
@@ -52,7 +52,7 @@ sign-off S21 on run T19. The runs are described in `runs/`.
 | Hold, lane, SS and FF | slack >= 0 | +19.0 ps at SS, +4.6 ps at FF | S20 |
 | Setup, top | slack >= 0 | +26.8 ps at SS, +126.2 ps at TT, +161.1 ps at FF | S26 |
 | Hold, top, SS and FF | slack >= 0 | +21.5 ps at SS, +0.1 ps at FF | S26 |
-| Setup and hold, flat across both levels | slack >= 0 | setup +0.4 ps at SS; hold +18.8 ps at SS, +4.3 ps at FF | F8 |
+| Setup and hold, flat across both levels | slack >= 0 | setup +0.4 ps at SS; hold +20.1 ps at SS, -1.5 ps at FF (open) | F9 |
 | Core clock `clk` | 0.8138 ns | met at both levels | S25, S26 |
 | SLVT share of cells | at most 35% | lane 6.5% routed, top 12.4% routed | `check_targets.tcl` on L14 and T23 |
 | Lane utilization | 54% | 57.9% at the held outline (52 to 60% allowed) | `check_targets.tcl` on L14 |
@@ -81,7 +81,9 @@ Open, with the runs that show them:
 - T23 has no full sign-off. The top's DRC, LVS, IR drop, power and mutation figures stand on
   S21 (T19), and its scan shift simulation was last run on T21. Its FF hold (+0.1 ps) and
   worst lane input (79.0 ps against 80 ps) pass without margin.
-- Flat timing at FF was not run on T23's files; F8 on T21 passed at FF with +4.3 ps.
+- Flat timing F9 at FF: hold -1.5 ps (total -2.6 ps) on a path inside the top, +5.9 ps across
+  the lane edges. The top's own sign-off S26 reads +0.1 ps of hold at FF on the lanes' models.
+  The failing endpoint was not read in this pass.
 
 ## Test
 
