@@ -305,13 +305,15 @@ The symbol sources are not reset. After a core reset each source must drop the s
 it had not finished, on all lanes, and restart every stream with the header of a new
 symbol. The first beat that a stream accepts after a core reset is taken as a header.
 
-A register access that the core half has taken when the core reset reaches it is completed
-by the register port without being performed. A write is dropped, a read returns zero, and
-PORT_STATUS.ABORTED is set. ``reg_ack`` stays low while the core is in reset, so this
-completion comes after the reset ends. The access is never performed later, even for a
-reset shorter than a ``reg_clk`` period. A request that reaches the core half in the first
-two cycles of the reset, or that starts while the core is in reset, waits and is performed
-after the reset. An access whose acknowledge is already on its way back completes normally.
+A register access that the core half has taken and not yet acknowledged when the core reset
+reaches it is completed by the register port without being performed. A write is dropped, a
+read returns zero, and PORT_STATUS.ABORTED is set. This completion comes after the reset
+ends, so its ``reg_ack`` stays low while the core is in reset. The access is never performed
+later, even for a reset shorter than a ``reg_clk`` period. A request that reaches the core
+half in the first two cycles of the reset, or that starts while the core is in reset, waits
+and is performed after the reset. An access that the core half has acknowledged before the
+reset reaches it completes normally, with its read data and ABORTED clear, whatever the
+length of the reset. Its ``reg_ack`` can rise while ``rst_n`` is still low.
 
 7.2 Register port reset
 -----------------------

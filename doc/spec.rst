@@ -271,14 +271,19 @@ regions and the staging descriptors that all lanes share.
 A core reset clears the core half and the register bus. An access that the core half has
 taken and not yet acknowledged when the reset reaches it is completed by the register half
 without being performed. A write is dropped, a read returns zero, and PORT_STATUS.ABORTED is
-set. The register half sees the core reset through a synchronizer and holds ``reg_ack`` low
-while it lasts, so the completion comes after the reset. A core reset can be shorter than a
-``reg_clk`` period, which the register half may not see. The core reset therefore also sets a
-flag in the core half, which lets the core half take no request until the register half has
-completed the aborted access and the request has been seen low, so an aborted access is never
-performed after the reset. A request that has not reached the core half waits and is
-performed after the reset, and an access whose acknowledge is already on its way back
-completes normally. The outcomes are specified in the Quiltra-DFTP Interface Specification,
+set. The core half raises this completion only after the reset, and the register half has
+no view of the core reset of its own. A core reset can be shorter than a ``reg_clk`` period,
+which the register half may not see. The core reset therefore also sets a flag in the core
+half, which lets the core half take no request until the register half has completed the
+aborted access and the request has been seen low, so an aborted access is never performed
+after the reset. A request that has not reached the core half waits and is performed after
+the reset.
+
+The read data and abort flag that cross to the register half have no reset. They are written
+no later than the edge that raises the core acknowledge, and a flag without reset keeps them
+from then until the request is seen low. An access acknowledged before a core reset therefore
+completes normally whatever the length of the reset, and its ``reg_ack`` can rise while the
+core is in reset. The outcomes are specified in the Quiltra-DFTP Interface Specification,
 section 7.
 
 A register-port reset clears only the register half. The host drops ``reg_req`` while

@@ -41,6 +41,7 @@ module dftp_reg_core (
   logic        req_sync;
   logic        reset_prev_q;
   logic        seen_low_q;
+  logic        complete_q;
   logic        accept;
   logic        stale;
 
@@ -90,6 +91,18 @@ module dftp_reg_core (
       seen_low_q <= (seen_low_q & ~reset_prev_q) | ~req_sync;
     end else begin
       seen_low_q <= seen_low_q | ~req_sync;
+    end
+  end
+
+  // complete_q is set once an access is acknowledged and cleared when the
+  // request is seen low. It has no reset either: the register half may still
+  // take the completion of an access acknowledged just before a core reset,
+  // so the completion after the reset must not rewrite it as aborted.
+  always_ff @(posedge clk) begin
+    if (!req_sync) begin
+      complete_q <= 1'b0;
+    end else if (ack_q) begin
+      complete_q <= 1'b1;
     end
   end
 
@@ -196,10 +209,11 @@ module dftp_reg_core (
   // Completion data
   // ---------------------------------------------------------------------------
 
-  // Read data and the abort flag carry no reset: the register clock half may
-  // sample them just after a core reset for an access completed before it.
+  // Read data and the abort flag carry no reset, and hold from the
+  // acknowledge until the request is seen low: the register clock half may
+  // sample them after a core reset for an access acknowledged before it.
   always_ff @(posedge clk) begin
-    if (stale) begin
+    if (stale & ~complete_q) begin
       abort_q <= 1'b1;
       rdata_q <= 32'b0;
     end else if (accept) begin
