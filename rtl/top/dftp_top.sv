@@ -141,9 +141,10 @@ module dftp_top (
     end
   end
 
-  // The top logic enters reset with the lanes but leaves it several cycles
-  // after them, so that it never samples a lane output that predates the
-  // lane reset and never sends a lane a transfer while the lane is in reset.
+  // The top logic enters reset three cycles ahead of the lanes and leaves it
+  // several cycles after them, so that it never samples a lane output that
+  // predates the lane reset and never sends a lane a transfer while the lane
+  // is in reset.
   always_ff @(posedge clk) begin
     if (!core_rst_sync_n) begin
       reset_hold_q <= '0;
