@@ -212,8 +212,10 @@ Address  Name             Access  Contents
 0x004    READOUT_COUNT    RO      Bits 15:0 readouts started since the core reset
 =======  ===============  ======  ================================================================
 
-Buffer states are 0 free, 1 filling, 2 complete and 3 reading. W1C bits are cleared by
-writing one.
+Buffer states are 0 free, 1 filling, 2 complete and 3 reading. A free buffer becomes filling
+as soon as all lanes are ready, before any lane maps into it. With no traffic, after power-up
+and again once every symbol has been read, GRID_STATUS therefore reads 0x15. While the lanes
+clear their grid after a core reset it reads 0x00. W1C bits are cleared by writing one.
 
 6.2 Lane registers
 ------------------

@@ -223,16 +223,20 @@ left there is that of one of them.
 3.2 Grid control
 ----------------
 
-The grid control keeps the state of the two grid symbol buffers. A lane gets a grant for the
-next symbol when a buffer is free, and it returns ``ctl_eos`` after the last crossbar word of
-that symbol has left it. A lane holds one grant at a time, so the top sends its next grant
-only after that ``ctl_eos`` has arrived. The top counts the words of each buffer that are in its queues and
-transport registers. The buffer states are listed below, with the GRID_STATUS code of each.
+The grid control keeps the state of the two grid symbol buffers. As soon as all lanes are
+ready, it opens every free buffer to the lanes for their next symbol. A lane gets a grant for
+the oldest open buffer that it has not yet closed, and it returns ``ctl_eos`` after the last
+crossbar word of that symbol has left it. A lane holds one grant at a time, so it gets its
+grant for the second open buffer only after that ``ctl_eos`` has arrived at the top. The top
+counts the words of each buffer that are in its queues and transport registers. The buffer
+states are listed below, with the GRID_STATUS code of each.
 
 ========  ====  ===============================================================================
 State     Code  Left when
 ========  ====  ===============================================================================
-Free      0     Granted to the lanes as the next symbol, oldest free buffer first
+Free      0     Left as soon as all lanes are ready, oldest free buffer first. The buffer is then
+                open to the lanes' grants, so at rest both buffers read as filling (GRID_STATUS
+                0x15).
 Filling   1     Every lane has sent ``ctl_eos`` and no word of the buffer is left in the top
 Complete  2     A request is accepted, oldest complete buffer first
 Reading   3     Every lane has reported ``rdo_done``, readout and zeroing ended

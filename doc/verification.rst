@@ -88,9 +88,6 @@ Status after the traffic has drained           LANE_STATUS, BLOCK_COUNT, EXPONEN
                                                GRID_STATUS
 =============================================  ===================================================
 
-An idle buffer may read as free or as filling in GRID_STATUS, because the specification does not
-say when a granted buffer becomes filling.
-
 4. Runs
 =======
 
