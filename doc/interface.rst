@@ -293,12 +293,12 @@ writes TW_ADDR and the whole region again.
 
 ``rst_n`` is asynchronous at the pin and is synchronized to ``clk``. It must be held low for
 at least four ``clk`` cycles. A core reset alone clears the lanes (descriptors, staging
-registers, counters and all transfers in progress), the crossbar, the grid control, the
-core half of the register port and the register bus. Each lane then writes zero to its whole
-grid, which takes about 260 cycles. ``sym_ready`` and ``grid_avail`` fall within five cycles
-of the falling edge of ``rst_n``, because the reset passes a synchronizer. ``sym_ready`` then
-stays low until the clearing ends, and ``grid_avail`` stays low until a new symbol is
-complete.
+registers, counters, EXPONENT registers and all transfers in progress), the crossbar, the
+grid control, the core half of the register port and the register bus. Each lane then writes
+zero to its whole grid, which takes about 260 cycles. ``sym_ready`` and ``grid_avail`` fall
+within five cycles of the falling edge of ``rst_n``, because the reset passes a
+synchronizer. ``sym_ready`` then stays low until the clearing ends, and ``grid_avail`` stays
+low until a new symbol is complete.
 
 A readout in progress ends. ``grid_valid`` falls within five cycles of the falling edge of
 ``rst_n`` and stays low until a new symbol is read, and the symbol being read is lost.
