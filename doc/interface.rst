@@ -170,12 +170,15 @@ The register port is a four-phase handshake on ``reg_clk``.
 1. The host sets ``reg_we``, ``reg_addr`` and ``reg_wdata`` and raises ``reg_req``. They must
    stay stable while ``reg_req`` is high.
 2. The port performs the access and raises ``reg_ack``. For a read, ``reg_rdata`` is valid
-   while ``reg_ack`` is high. It is zero otherwise.
+   while ``reg_ack`` is high. It is zero at all other times, and during the acknowledge of a
+   write.
 3. The host drops ``reg_req``, and the port then drops ``reg_ack``.
 
 A new access may start once ``reg_ack`` has been seen low. A broadcast write is acknowledged
-when all eight lanes have performed it. One access takes about ten
-``reg_clk`` cycles, more when a twiddle write waits for the transform engine (section 6.4).
+when all eight lanes have performed it. With both clocks at the frequencies of section 2.1,
+``reg_ack`` rises at most 7 ``reg_clk`` cycles after ``reg_req`` rises and falls at most 4
+cycles after it falls, except for a twiddle write that waits for the engine (section 6.4) and
+for an access that meets a reset (section 7).
 
 5.2 Address map
 ---------------

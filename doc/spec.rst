@@ -265,8 +265,8 @@ holds the host's request level, address and data, which the protocol keeps stabl
 the address and data are sampled by the core half only after the synchronized request is
 seen, so they need no synchronizer of their own. The core half performs the access on a
 pipelined register bus (``cfg_*``) to the lanes and returns an acknowledge level, which
-crosses back through a second ``dftp_sync``. The round trip takes about ten ``reg_clk``
-cycles.
+crosses back through a second ``dftp_sync``. The bounds on the round trip are given in the
+Quiltra-DFTP Interface Specification, section 5.1.
 
 A write in the broadcast window (0x100 to 0x1FF) goes to the same offset in all eight lanes
 and is acknowledged when all eight have performed it. The host uses it to write the twiddle
