@@ -24,7 +24,8 @@ The block's clocks and resets are listed below.
 Pin            Frequency    Requirement
 =============  ===========  ============================================================
 ``clk``        1,228.8 MHz  Core clock, 100 MHz in scan shift
-``reg_clk``    100 MHz      Register port clock, asynchronous to ``clk``
+``reg_clk``    100 MHz      Register port clock, asynchronous to ``clk``. It may stop
+                            while ``reg_req`` and ``reg_ack`` are low.
 ``rst_n``      --           Core reset, asynchronous, low for at least 4 ``clk`` cycles
 ``rst_reg_n``  --           Register port reset, asynchronous, low for at least 4
                             ``reg_clk`` cycles
