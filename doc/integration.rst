@@ -42,13 +42,13 @@ while the core is still in reset waits and is performed after it.
 Either reset may be applied alone in operation. A core reset clears the descriptors, the
 grid and every transfer in progress, but keeps the twiddle tables, and the streams and the
 IFFT must then follow sections 4 and 5. An access that the core has taken but not yet
-acknowledged when a core reset comes is completed without being performed and sets
-PORT_STATUS.ABORTED. The host repeats an aborted write after the reset. A core reset clears
-TW_ADDR, and an aborted broadcast twiddle write may have been stored in any subset of the
-lanes, so after an aborted twiddle write the host writes TW_ADDR and the whole region again.
-A register-port reset clears only the port. The host drops ``reg_req`` while ``rst_reg_n``
-is low and treats the interrupted access as unknown. It has been performed once or not at
-all.
+acknowledged when a core reset comes is completed as aborted and sets PORT_STATUS.ABORTED.
+The host repeats an aborted write after the reset. A core reset clears TW_ADDR, and an
+aborted twiddle write, unicast or broadcast, may have been stored in the lanes that it
+addressed, so after an aborted twiddle write the host writes TW_ADDR and the whole region
+again. A register-port reset clears only the port. The host drops ``reg_req`` while
+``rst_reg_n`` is low and treats the interrupted access as unknown. It has been performed
+once or not at all.
 
 3. Configuration
 ================

@@ -281,12 +281,12 @@ The write of TW_DATA_HI stores {TW_DATA_HI, TW_DATA_LO} at TW_ADDR and adds one 
 field of TW_ADDR (255 wraps to 0, the table bit is kept). While the lane's transform engine
 reads the tables, the store waits, and ``reg_ack`` rises only after it.
 
-Configuration rule: the regions of one lane must lie inside 256 words and must not overlap
-a region in use. Two size families of any base sizes fit (960 and 900 take 121 and 113
-words), as does any set of sizes that divide one base. The host assigns users to lanes by this
-rule. The tables keep their contents through a core reset. A broadcast twiddle write that a
-core reset aborts may have been stored in any subset of the lanes, so after ABORTED the host
-writes TW_ADDR and the whole region again.
+Configuration rule: the regions of one lane must lie inside 256 words and must not overlap a
+region in use. Two size families of any base sizes fit (960 and 900 take 121 and 113 words),
+as does any set of sizes that divide one base. The host assigns users to lanes by this rule.
+The tables keep their contents through a core reset. A twiddle write that a core reset
+aborts may have been stored in the lane that it addressed, or for a broadcast write in any
+subset of the lanes, so after ABORTED the host writes TW_ADDR and the whole region again.
 
 7. Resets
 =========
@@ -311,14 +311,16 @@ it had not finished, on all lanes, and restart every stream with the header of a
 symbol. The first beat that a stream accepts after a core reset is taken as a header.
 
 A register access that the core half has taken and not yet acknowledged when the core reset
-reaches it is completed by the register port without being performed. A write is dropped, a
-read returns zero, and PORT_STATUS.ABORTED is set. This completion comes after the reset
-ends, so its ``reg_ack`` stays low while the core is in reset. The access is never performed
-later, even for a reset shorter than a ``reg_clk`` period. A request that reaches the core
-half in the first two cycles of the reset, or that starts while the core is in reset, waits
-and is performed after the reset. An access that the core half has acknowledged before the
-reset reaches it completes normally, with its read data and ABORTED clear, whatever the
-length of the reset. Its ``reg_ack`` can rise while ``rst_n`` is still low.
+reaches it is completed by the register port as aborted. A read returns zero, and
+PORT_STATUS.ABORTED is set. An aborted write has no effect that outlasts the reset, except
+that an aborted twiddle write, unicast or broadcast, may have been stored in the lanes that
+it addressed. This completion comes after the reset ends, so its ``reg_ack`` stays low while
+the core is in reset. The access is never performed later, even for a reset shorter than a
+``reg_clk`` period. A request that reaches the core half in the first two cycles of the
+reset, or that starts while the core is in reset, waits and is performed after the reset. An
+access that the core half has acknowledged before the reset reaches it completes normally,
+with its read data and ABORTED clear, whatever the length of the reset. Its ``reg_ack`` can
+rise while ``rst_n`` is still low.
 
 7.2 Register port reset
 -----------------------

@@ -274,14 +274,15 @@ regions and the staging descriptors that all lanes share.
 
 A core reset clears the core half and the register bus. An access that the core half has
 taken and not yet acknowledged when the reset reaches it is completed by the register half
-without being performed. A write is dropped, a read returns zero, and PORT_STATUS.ABORTED is
-set. The core half raises this completion only after the reset, and the register half has
-no view of the core reset of its own. A core reset can be shorter than a ``reg_clk`` period,
-which the register half may not see. The core reset therefore also sets a flag in the core
-half, which lets the core half take no request until the register half has completed the
-aborted access and the request has been seen low, so an aborted access is never performed
-after the reset. A request that has not reached the core half waits and is performed after
-the reset.
+as aborted. A read returns zero, and PORT_STATUS.ABORTED is set. The lanes enter the reset a
+few cycles after the core half, so a lane can still store the word of an aborted twiddle
+write, the only effect of an aborted write that outlasts the reset. The core half raises
+this completion only after the reset, and the register half has no view of the core reset of
+its own. A core reset can be shorter than a ``reg_clk`` period, which the register half may
+not see. The core reset therefore also sets a flag in the core half, which lets the core
+half take no request until the register half has completed the aborted access and the
+request has been seen low, so an aborted access is never performed after the reset. A
+request that has not reached the core half waits and is performed after the reset.
 
 The read data and abort flag that cross to the register half have no reset. They are written
 no later than the edge that raises the core acknowledge, and a flag without reset keeps them

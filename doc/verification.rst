@@ -183,7 +183,7 @@ rate check then fails at 6,828 subcarriers per 1,000 cycles for such a lane.
 Where a core reset meets an access in flight, the specification allows three outcomes (aborted,
 performed after the reset, or completed before it). The bench accepts each, but only with a
 consistent ABORTED bit: a read that returns zero must have set ABORTED, and a write that
-ABORTED reports as dropped must not appear in the register afterwards.
+ABORTED marks as aborted must not appear in the register afterwards.
 
 5. Figures
 ==========
