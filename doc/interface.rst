@@ -242,7 +242,8 @@ Offset  Name             Access  Contents
 0x3A    TW_DATA_HI       WO      Writes the twiddle word and steps TW_ADDR
 ======  ===============  ======  =================================================================
 
-Unused bits read as zero. Write-only registers read as zero.
+Unused bits read as zero. Write-only registers read as zero. ENGINE_BUSY is high from the
+start of a transform until it completes, and BLOCK_COUNT counts the block when it completes.
 
 6.3 Descriptors
 ---------------
