@@ -34,10 +34,10 @@ Pin            Frequency    Requirement
 Both resets are synchronized inside the block, so they need no timing relation to the
 clocks. Both clocks must run while their reset is low. At power-up the two resets are
 released in either order. ``sym_ready`` and ``grid_avail`` fall within five cycles of the
-falling edge of ``rst_n``. After ``rst_n`` rises, each lane clears its grid in about 260
-cycles, and ``sym_ready`` stays low until then. GRID_STATUS bit 4 shows that all lanes are
-ready. Register accesses may start as soon as ``rst_reg_n`` is high. An access that starts
-while the core is still in reset waits and is performed after it.
+falling edge of ``rst_n``. After ``rst_n`` rises, each lane clears its grid, and
+``sym_ready`` rises at most 270 cycles after ``rst_n`` rises. GRID_STATUS bit 4 shows that
+all lanes are ready. Register accesses may start as soon as ``rst_reg_n`` is high. An access
+that starts while the core is still in reset waits and is performed after it.
 
 Either reset may be applied alone in operation. A core reset clears the descriptors, the
 grid and every transfer in progress, but keeps the twiddle tables, and the streams and the

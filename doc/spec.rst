@@ -333,14 +333,14 @@ reset to the lanes through registers, and each lane registers it again. Flip-flo
 synchronous reset only, because the ASAP7 scan flop has no asynchronous reset.
 
 A core reset alone clears the lanes, the crossbar, the grid control, the core half of the
-register port and the register bus, and each lane then clears its grid banks in about 260
-cycles. ``sym_ready``, ``grid_avail`` and ``grid_valid`` fall within five cycles of the falling edge
-of ``rst_n``, because the reset passes a synchronizer. ``sym_ready`` then stays low until the
-clearing ends, and ``grid_avail`` until a new symbol is complete. A readout in progress ends,
-and the symbol being read is lost. The symbol sources are not reset. A
-source drops the symbol that it had not finished, on all lanes, and restarts every stream with
-the header of a new symbol. A register-port reset alone clears only the register half
-(section 3.4). No port accepts a transfer while the logic behind it is in reset.
+register port and the register bus, and each lane then clears its grid banks (section 2.6).
+``sym_ready``, ``grid_avail`` and ``grid_valid`` fall within five cycles of the falling edge
+of ``rst_n``, because the reset passes a synchronizer. ``sym_ready`` then stays low until
+the clearing ends, and ``grid_avail`` until a new symbol is complete. A readout in progress
+ends, and the symbol being read is lost. The symbol sources are not reset. A source drops
+the symbol that it had not finished, on all lanes, and restarts every stream with the header
+of a new symbol. A register-port reset alone clears only the register half (section 3.4). No
+port accepts a transfer while the logic behind it is in reset.
 
 Every signal that crosses between ``clk`` and ``reg_clk`` passes a ``dftp_sync`` of two
 flip-flops named ``stage1_q`` and ``stage2_q``, or is a held bus sampled after such a
