@@ -419,17 +419,19 @@ s[11:4]. A lane reads grid word w of buffer b from bank 2b + w[0] at row w[8:1],
 is read in alternate cycles and the other cycle writes zero to the entry just read.
 
 The stream and crossbar use credits. The top holds one credit for each entry of the lane's
-input queue and forwards a beat only with a credit. The lane returns a credit when it takes a
-beat from its queue. A credit returned when the lane takes beat b admits beat b + 16, so the
-lane stops returning credits while the block it is writing will be transformed, has at most
-19 samples still to come, and a transform is running or waiting. It resumes when the engine
-is idle. The hold takes effect a few cycles after the block ahead has ended, so the credits of
-the first beats of a block that follows at once still return. The last sample of such a block
-therefore passes the top's port only when the engine will be free for it. Blocks of 12 samples are shorter than the queue and are not held. The top raises ``sym_ready[l]``
-only while it holds a credit for lane l. The lane likewise holds one credit for each entry of
-its queue in the crossbar. Both credit counts are zero after a core reset. The lane returns
-its 16 stream credits as pulses once its grid is cleared, and the top returns the 10
-crossbar credits as pulses after the reset.
+input queue and forwards a beat only with a credit. The lane returns a credit when it takes
+a beat from its queue. A credit returned when the lane takes beat b admits beat b + 16, so
+the lane stops returning credits while the block it is writing will be transformed, has at
+most 19 samples still to come, and a transform is running or waiting. It resumes with a
+``sym_credit`` pulse in the fourth cycle after the done pulse of the transform ahead. The
+hold takes effect a few cycles after the block ahead has ended, so the credits of the first
+beats of a block that follows at once still return. The last sample of such a block
+therefore passes the top's port only when the engine will be free for it. Blocks of 12
+samples are shorter than the queue and are not held. The top raises ``sym_ready[l]`` only
+while it holds a credit for lane l. The lane likewise holds one credit for each entry of its
+queue in the crossbar. Both credit counts are zero after a core reset. The lane returns its
+16 stream credits as pulses once its grid is cleared, and the top returns the 10 crossbar
+credits as pulses after the reset.
 
 A lane holds one symbol grant at a time. The top sends the next grant only after the lane's
 ``ctl_eos`` for the previous symbol has arrived. ``grid_valid`` is high when every lane's

@@ -63,13 +63,14 @@ stages of a transform held in banked memory, and with block floating-point scali
 
 The stream handshake, the header format and the block rules are defined in the Quiltra-DFTP
 Interface Specification, sections 3 and 10. Between the top's port register and the lane the
-stream runs on credits. The top holds one credit for each entry of the lane's input queue and
-raises ``sym_ready`` only while it holds one. The lane's input queue holds 16 beats, which covers
-the credit round trip, so that a stream sustains one beat per cycle. The lane
+stream runs on credits. The top holds one credit for each entry of the lane's input queue
+and raises ``sym_ready`` only while it holds one. The lane's input queue holds 16 beats,
+which covers the credit round trip, so that a stream sustains one beat per cycle. The lane
 returns a credit when it takes a beat from its queue. It stops returning credits while the
 block that it is writing has at most 19 samples still to come and a transform is running or
-waiting, and it resumes when the engine is idle. The last sample of such a block passes the
-top's port only when the engine will be free for it. Both credit counts are zero after a
+waiting, and it resumes after the done pulse of the transform ahead, in the cycle given in
+the Quiltra-DFTP Interface Specification, section 10. The last sample of such a block passes
+the top's port only when the engine will be free for it. Both credit counts are zero after a
 core reset, and the lane returns its 16 credits once its grid has been cleared.
 
 A block ends at the beat with ``sym_last`` high and at no other point. A block whose sample

@@ -417,9 +417,9 @@ early. At a discarded block end the mutant delays a credit by one cycle instead.
 
 The mutant is therefore visible at ``sym_ready``, where a stall for credits ends one cycle
 sooner. The Interface Specification sets no lower bound on when a credit returns, and its
-hold rule of section 10 is given per block, not to the cycle, so both lanes meet it and no
-check of the bench can tell them apart. Catching the mutant would need the start of the
-hold specified to the cycle. It is left open.
+hold of section 10 starts at a point given per block, not to the cycle, so both lanes meet
+it and no check of the bench can tell them apart. Catching the mutant would need the start
+of the hold specified to the cycle. It is left open.
 
 The arbiter mutant drops ``masked[1]`` from the reduction that forms ``masked_below[3]``
 (``dftp_xbar_arbiter.sv``, line 39) in the arbiter of partition 6. After a grant to lane 0

@@ -82,8 +82,8 @@ Open, with the runs that show them:
   SS (L14, repeated exactly by the rebuild of the seventh pass), top hold +2.6 ps at FF and
   the worst lane input at 79.0 ps against 80 ps (T24).
 - Mutant `end_ok` inverted in `engine_idle` (lane 2) returns one credit about 10 cycles
-  early, which `sym_ready` shows and the specification allows, since its credit-hold rule is
-  not stated to the cycle (`runs/mutant_survivors.rst`).
+  early, which `sym_ready` shows and the specification allows, since the start of its credit
+  hold is not stated to the cycle (`runs/mutant_survivors.rst`).
 - CI passed in 1,123 s (run C3, beside a 6-thread route), 77 s inside the 20-minute aim, and
   took 2,079 s and 2,355 s (C1, C2) on a machine running about twice its core count
   (`runs/ci_time.rst`). The margin is small.
