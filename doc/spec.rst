@@ -596,13 +596,17 @@ its first sample to its last mapped sample, so with two buffers block j + 2 can 
 only when block j has been mapped.
 
 A block of more than 19 samples is held when its last 19 samples would come while the engine
-is busy (section 2.2). It then starts B cycles after the engine goes idle. The resumed credit
-takes about 5 cycles to reach the top's port, the 3 beats held beyond the 16-beat queue
-follow, and the last of them takes the model's 12-cycle input path to the engine start, so
-B = 20 cycles. B is an estimate until the RTL gives it. Blocks of 12 samples are not held.
+is busy (section 2.2). It then starts B cycles after the done pulse of the block ahead. The
+lane's first credit pulse after the hold comes in the fourth cycle after the done pulse, and
+the top accepts a beat on that credit from the third cycle after the pulse (Quiltra-DFTP
+Interface Specification, sections 3.1 and 10). The 3 beats held beyond the 16-beat queue
+therefore pass the port in the seventh to ninth cycles after the done pulse, and the last of
+them takes the model's 12-cycle input path to the engine start, so B = 9 + 12 = 21 cycles.
+The input path is an assumption of the model (section 7.3). Blocks of 12 samples are not
+held.
 
-With the blocks numbered in stream order, E_j = t_(j-1) + T_(j-1) the cycle in which the
-engine goes idle before block j and g the grant of the block's symbol, the earliest schedule
+With the blocks numbered in stream order, E_j = t_(j-1) + T_(j-1) the cycle of the engine's
+done pulse before block j and g the grant of the block's symbol, the earliest schedule
 is
 
     h_j = max(l_(j-1) + 1, e_(j-2) - 1)                    header beat
@@ -623,14 +627,14 @@ A lane that repeats one size has the block period
     P(N) = max(T'(N), N + 1, (2N + T(N)) / 2),
 
 where T'(N) = T(N) + B for sizes above 19 points and T'(12) = T(12). The engine needs T(N)
-per block and restarts B cycles after it goes idle if the next block is held. The stream
+per block and restarts B cycles after its done pulse if the next block is held. The stream
 needs N + 1 beats, because the header takes a beat. Each buffer is held for 2N + T(N) cycles
 per block, and the two buffers take turns, which gives the third term. The formula first
 proposed, max(T(N), N, (2N + T(N)) / 2), misses the header beat and the restart gap. The
 header beat changes no period, because T(N) exceeds N + 1 for every size. The restart gap
 adds B cycles to every size whose engine term exceeds its buffer term. Resuming the credits B
-cycles before the engine finishes, instead of when it is idle, would remove the gap and leave
-the bound of section 7.3 unchanged.
+cycles before the engine finishes, instead of after its done pulse, would remove the gap and
+leave the bound of section 7.3 unchanged.
 
 The formula holds for one size repeated and not for a mix. Block periods of different sizes
 do not add, because a block holds its buffer for 2N + T(N) whatever the other buffer does.
@@ -655,33 +659,33 @@ from ``model/dftp_model.py``.
 N    Radices      T(N)  2N+T(N)  P(N)    Samples a cycle  Samples a grid  Blocks a symbol  Samples a symbol
 ===  ===========  ====  =======  ======  ===============  ==============  ===============  ================
 12   3 4          57    81       57.0    0.211            115             9                108
-24   3 2 4        95    143      115.0   0.209            114             4                96
-36   3 3 4        102   174      122.0   0.295            161             4                144
-48   3 4 4        109   205      129.0   0.372            204             4                192
-60   5 3 4        119   239      139.0   0.432            236             3                180
-72   3 3 2 4      190   334      210.0   0.343            188             2                144
-96   3 2 4 4      216   408      236.0   0.407            223             2                192
-108  3 3 3 4      223   439      243.0   0.444            243             2                216
-120  5 3 2 4      248   488      268.0   0.448            245             2                240
-144  3 3 4 4      256   544      276.0   0.522            286             1                144
+24   3 2 4        95    143      116.0   0.207            113             4                96
+36   3 3 4        102   174      123.0   0.293            160             4                144
+48   3 4 4        109   205      130.0   0.369            202             4                192
+60   5 3 4        119   239      140.0   0.429            235             3                180
+72   3 3 2 4      190   334      211.0   0.341            187             2                144
+96   3 2 4 4      216   408      237.0   0.405            222             2                192
+108  3 3 3 4      223   439      244.0   0.443            242             2                216
+120  5 3 2 4      248   488      269.0   0.446            244             2                240
+144  3 3 4 4      256   544      277.0   0.520            285             1                144
 180  5 3 3 4      298   658      329.0   0.547            300             1                180
 192  3 4 4 4      296   680      340.0   0.565            309             1                192
-216  3 3 3 2 4    485   917      505.0   0.428            234             1                216
+216  3 3 3 2 4    485   917      506.0   0.427            234             1                216
 240  5 3 4 4      348   828      414.0   0.580            318             1                240
-288  3 3 2 4 4    587   1163     607.0   0.474            260             0                0
+288  3 3 2 4 4    587   1163     608.0   0.474            259             0                0
 300  5 5 3 4      413   1013     506.5   0.592            324             1                300
-324  3 3 3 3 4    620   1268     640.0   0.506            277             0                0
-360  5 3 3 2 4    707   1427     727.0   0.495            271             0                0
+324  3 3 3 3 4    620   1268     641.0   0.505            277             0                0
+360  5 3 3 2 4    707   1427     728.0   0.495            271             0                0
 384  3 2 4 4 4    715   1483     741.5   0.518            284             0                0
 432  3 3 3 4 4    755   1619     809.5   0.534            292             0                0
 480  5 3 2 4 4    867   1827     913.5   0.525            288             0                0
 540  5 3 3 3 4    917   1997     998.5   0.541            296             0                0
 576  3 3 4 4 4    923   2075     1037.5  0.555            304             0                0
 600  5 5 3 2 4    1057  2257     1128.5  0.532            291             0                0
-648  3 3 3 3 2 4  1476  2772     1496.0  0.433            237             0                0
+648  3 3 3 3 2 4  1476  2772     1497.0  0.433            237             0                0
 720  5 3 3 4 4    1127  2567     1283.5  0.561            307             0                0
 768  3 4 4 4 4    1131  2667     1333.5  0.576            315             0                0
-864  3 3 3 2 4 4  1854  3582     1874.0  0.461            252             0                0
+864  3 3 3 2 4 4  1854  3582     1875.0  0.461            252             0                0
 900  5 5 3 3 4    1382  3182     1591.0  0.566            310             0                0
 960  5 3 4 4 4    1387  3307     1653.5  0.581            318             0                0
 ===  ===========  ====  =======  ======  ===============  ==============  ===============  ================
@@ -705,41 +709,42 @@ excesses count. The lane keeps up with the 80-stream period when
                       + (half the next largest excess, when k is odd)  <=  548.6.
 
 For one block this is P(N) <= 548.6. The rule follows from the schedule of section 8.2,
-whose period is the weight per symbol of its heaviest cycle of events. The engine's own chain
-weighs at most T'_1 + ... + T'_k, because a block starts at most B cycles after the engine
-goes idle unless the stream or a buffer delays it. Any other cycle climbs from the stream to
-the engine at a block a and from the engine to the mapper at a block b, which may be a
-itself, and comes back to the stream through a buffer release, which skips the block after
-the one released. Against the engine's chain such a detour gains at most N_a + N_b - T_skip,
-where T_skip is the transform time of the skipped block, and this is at most the larger of
-x_a and x_b. Every detour takes at least two blocks of the cycle and no block takes part in
-two, so the gain is at most the largest excesses, one for every two blocks. The stream and
-mapper chains weigh less than the engine's, because T(N) > N + 1 for all sizes.
+whose period is the weight per symbol of its heaviest cycle of events. The engine's own
+chain weighs at most T'_1 + ... + T'_k, because a block starts at most B cycles after the
+done pulse ahead of it unless the stream or a buffer delays it. Any other cycle climbs from
+the stream to the engine at a block a and from the engine to the mapper at a block b, which
+may be a itself, and comes back to the stream through a buffer release, which skips the
+block after the one released. Against the engine's chain such a detour gains at most N_a +
+N_b - T_skip, where T_skip is the transform time of the skipped block, and this is at most
+the larger of x_a and x_b. Every detour takes at least two blocks of the cycle and no block
+takes part in two, so the gain is at most the largest excesses, one for every two blocks.
+The stream and mapper chains weigh less than the engine's, because T(N) > N + 1 for all
+sizes.
 
 The rule is sufficient, not exact. ``fill_limits.py --check-rule`` compares it with the
 schedule for every block sequence that the rule can accept, which is every sequence whose
-engine time fits the period (4,747 with the present model), and fails if the rule accepts a
+engine time fits the period (4,415 with the present model), and fails if the rule accepts a
 sequence that the schedule cannot sustain. ``fill_limits.py --mix`` gives the exact period
 of a mix. Some mixes are listed below as the script prints them.
 
 =================  =======  ===========  ==========  ===========  ====
 Blocks a symbol    Samples  Sum of P(N)  Rule bound  Lane period  Fits
 =================  =======  ===========  ==========  ===========  ====
-240 12             252      471.0        848.0       828.0        no
-120 120            240      536.0        536.0       536.0        yes
-144 144            288      552.0        584.0       552.0        no
-60 60 60 60        240      556.0        558.0       556.0        no
+240 12             252      471.0        849.0       828.0        no
+120 120            240      538.0        538.0       538.0        yes
+144 144            288      554.0        586.0       554.0        no
+60 60 60 60        240      560.0        562.0       560.0        no
 12 12 12 12 12 12  72       342.0        342.0       342.0        yes
-120 48             168      397.0        528.0       488.0        yes
-60 48 36 24        168      505.0        531.0       505.0        yes
-108 48 48          204      501.0        608.0       508.0        yes
-120 60 12          192      464.0        678.5       567.0        no
-144 48 12          204      462.0        712.5       592.0        no
-480 24             504      1028.5       1867.0      1827.0       no
-432 72             504      1019.5       1659.0      1619.0       no
-288 216            504      1112.0       1203.0      1163.0       no
-240 240 24         504      943.0        1428.5      1196.0       no
-144 144 144 72     504      1038.0       1234.0      1096.0       no
+120 48             168      399.0        530.0       488.0        yes
+60 48 36 24        168      509.0        535.0       509.0        yes
+108 48 48          204      504.0        611.0       509.0        yes
+120 60 12          192      466.0        680.5       568.0        no
+144 48 12          204      464.0        714.5       592.0        no
+480 24             504      1029.5       1869.0      1827.0       no
+432 72             504      1020.5       1661.0      1619.0       no
+288 216            504      1114.0       1205.0      1163.0       no
+240 240 24         504      944.0        1431.5      1197.0       no
+144 144 144 72     504      1042.0       1238.0      1098.0       no
 =================  =======  ===========  ==========  ===========  ====
 
 The rule assumes that no destination lane receives more than one crossbar word per cycle on
@@ -751,13 +756,13 @@ window.
 ------------------
 
 When every lane carries back-to-back blocks of one size and is not idle, the eight lanes map
-8 N / P(N) samples per cycle, from 1.67 at N = 24 to 4.74 at N = 300 (4.64 at N = 960),
+8 N / P(N) samples per cycle, from 1.66 at N = 24 to 4.74 at N = 300 (4.64 at N = 960),
 against the 4,096 / G = 7.47 subcarriers per cycle of 80 full grids. Within the 80-stream
 period a lane maps at most 300 samples per symbol (one 300-point block), so at most 2,400 of
 the 4,096 subcarriers of a grid can carry users at that rate. A grid with all its
 subcarriers in use needs about 512 samples per lane and symbol. Lanes that map 504 samples
-per symbol (the mixes of 504 samples above) have periods of 1,096 to 1,827 cycles, which
-serves 24 to 40 streams, or 2,242 to 3,737 subcarriers per 1,000 cycles. The testbench's
+per symbol (the mixes of 504 samples above) have periods of 1,098 to 1,827 cycles, which
+serves 24 to 40 streams, or 2,242 to 3,730 subcarriers per 1,000 cycles. The testbench's
 workload run measures the readout rate with a mix inside the rule of section 8.5, and its
 full-occupancy figure is recorded only.
 
