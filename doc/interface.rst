@@ -347,6 +347,9 @@ lanes fill a grid within that period.
 A 960-point transform completes within 1,500 cycles of its last sample accepted at the top's
 port. The fill limits per size, the transform times and the user mixes that fill a grid in
 the 80-stream period are tabulated in the Quiltra-DFTP Block Specification, section Grid Fill.
+The period that a mix keeps depends also on how many lanes map comb-2 or comb-4 users onto
+the same grid partitions (subcarrier index modulo 8), because each partition takes one word
+per cycle.
 
 9. Contention and Ordering
 ==========================

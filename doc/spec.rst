@@ -591,9 +591,10 @@ cycles before the next request. The lanes have a window of 567 cycles to map a s
 
 A block passes three resources of the lane in order. The stream delivers its header and N
 samples, one beat per cycle, into the free transform buffer. The engine transforms it in
-T(N) cycles. The mapper sends it to the crossbar in N cycles. The block holds its buffer from
-its first sample to its last mapped sample, so with two buffers block j + 2 can start to fill
-only when block j has been mapped.
+T(N) cycles. The mapper sends it to the crossbar in M cycles, where M = N while the mapper
+sends one word per cycle (section 8.5 gives M where lanes share destinations). The block
+holds its buffer from its first sample to its last mapped sample, so with two buffers block
+j + 2 can start to fill only when block j has been mapped.
 
 A block of more than 19 samples is held when its last 19 samples would come while the engine
 is busy (section 2.2). It then starts B cycles after the done pulse of the block ahead. The
@@ -614,7 +615,7 @@ is
     l_j = h_j + N_j                    otherwise           last sample
     t_j = max(l_j + 1, E_j)                                engine start
     m_j = max(t_j + T_j, e_(j-1), g)                       mapper start
-    e_j = m_j + N_j                                        buffer released
+    e_j = m_j + M_j                                        buffer released
 
 where block j is held when N_j > 19 and h_j + N_j - 19 < E_j. A lane keeps up with the
 80-stream period when this schedule, repeated every symbol, has a period of at most G.
@@ -622,7 +623,7 @@ where block j is held when N_j > 19 and h_j + N_j - 19 < E_j. A lane keeps up wi
 8.3 Block period of one size
 ----------------------------
 
-A lane that repeats one size has the block period
+A lane that repeats one size, and maps it at one word per cycle, has the block period
 
     P(N) = max(T'(N), N + 1, (2N + T(N)) / 2),
 
@@ -701,31 +702,47 @@ sizes only 300 points.
 8.5 User mixes
 --------------
 
-Let a lane carry k blocks per symbol of sizes N_1 to N_k, with T_j = T(N_j), T'_j = T'(N_j)
-and T_min the smallest T_j. The excess of block j is x_j = 2 N_j - T_min, and only positive
-excesses count. The lane keeps up with the 80-stream period when
+Let a lane carry k blocks per symbol of sizes N_1 to N_k, with T_j = T(N_j), T'_j = T'(N_j),
+mapping times M_j and T_min the smallest T_j, and let f be the largest ratio M_j / N_j of the
+k blocks. The excess of block j is x_j = (1 + f) N_j - T_min, and only positive excesses
+count. The lane keeps up with the 80-stream period when
 
-    T'_1 + ... + T'_k + (sum of the floor(k/2) largest excesses)
+    max(T'_1, M_1) + ... + max(T'_k, M_k) + (sum of the floor(k/2) largest excesses)
                       + (half the next largest excess, when k is odd)  <=  548.6.
 
-For one block this is P(N) <= 548.6. The rule follows from the schedule of section 8.2,
-whose period is the weight per symbol of its heaviest cycle of events. The engine's own
-chain weighs at most T'_1 + ... + T'_k, because a block starts at most B cycles after the
-done pulse ahead of it unless the stream or a buffer delays it. Any other cycle climbs from
-the stream to the engine at a block a and from the engine to the mapper at a block b, which
-may be a itself, and comes back to the stream through a buffer release, which skips the
-block after the one released. Against the engine's chain such a detour gains at most N_a +
-N_b - T_skip, where T_skip is the transform time of the skipped block, and this is at most
-the larger of x_a and x_b. Every detour takes at least two blocks of the cycle and no block
-takes part in two, so the gain is at most the largest excesses, one for every two blocks.
-The stream and mapper chains weigh less than the engine's, because T(N) > N + 1 for all
-sizes.
+A destination lane accepts one crossbar word per cycle. While no destination is offered more
+than that, a lane maps one word per cycle and M_j = N_j. This holds for comb-1 users, which
+spread their words over all eight destinations, and for comb-2 or comb-4 users of one spacing
+while no more lanes share their destinations than there are destinations (D = 4 for comb 2,
+D = 2 for comb 4). Every lane gets the grant of a freed buffer in the same cycle and starts to
+map at once. When L > D lanes map comb-2 or comb-4 users of one spacing onto the same D
+destinations in one symbol, the arbiters therefore share each destination among them, each
+lane maps D / L words per cycle, and such a block has M_j = N_j x L / D. It holds its
+transform buffer for that much longer. The rule does not cover a symbol in which users of
+different comb spacings, comb 1 included, together offer a destination more than one word
+per cycle.
 
-The rule is sufficient, not exact. ``fill_limits.py --check-rule`` compares it with the
-schedule for every block sequence that the rule can accept, which is every sequence whose
-engine time fits the period (4,415 with the present model), and fails if the rule accepts a
-sequence that the schedule cannot sustain. ``fill_limits.py --mix`` gives the exact period
-of a mix. Some mixes are listed below as the script prints them.
+With M_j = N_j for every block, the terms are T'_j and x_j = 2 N_j - T_min, because T(N) > N
+for all sizes, and for one block the rule is P(N) <= 548.6. The rule follows from the
+schedule of section 8.2, whose period is the weight per symbol of its heaviest cycle of
+events. The engine's own chain weighs at most T'_1 + ... + T'_k, because a block starts at
+most B cycles after the done pulse ahead of it unless the stream or a buffer delays it, and
+the mapper's chain weighs M_1 + ... + M_k. Any other cycle climbs from the stream to the
+engine at a block a and from the engine to the mapper at a block b, which may be a itself,
+may run along the mapper's chain, and comes back to the stream through a buffer release,
+which skips the block after the one released. Against max(T'_j, M_j) for each block such a
+detour gains at most N_a + M_b - T_skip, where T_skip is the transform time of the skipped
+block, and this is at most the larger of x_a and x_b. Every detour takes at least two blocks
+of the cycle and no block takes part in two, so the gain is at most the largest excesses,
+one for every two blocks. The stream chain weighs less than the engine's, because
+T(N) > N + 1 for all sizes.
+
+The rule is sufficient, not exact. ``fill_limits.py`` models blocks that map one word per
+cycle. ``fill_limits.py --check-rule`` compares the rule with the schedule for every such
+block sequence that the rule can accept, which is every sequence whose engine time fits the
+period (4,415 with the present model), and fails if the rule accepts a sequence that the
+schedule cannot sustain. ``fill_limits.py --mix`` gives the exact period of such a mix. Some
+mixes are listed below as the script prints them.
 
 =================  =======  ===========  ==========  ===========  ====
 Blocks a symbol    Samples  Sum of P(N)  Rule bound  Lane period  Fits
@@ -747,10 +764,16 @@ Blocks a symbol    Samples  Sum of P(N)  Rule bound  Lane period  Fits
 144 144 144 72     504      1042.0       1238.0      1098.0       no
 =================  =======  ===========  ==========  ===========  ====
 
-The rule assumes that no destination lane receives more than one crossbar word per cycle on
-average. Comb-2 and comb-4 users place their words on four or two destinations, and the words
-of one symbol for one destination, from all lanes together, must stay within the 567-cycle
-window.
+The words that a destination receives in one symbol do not bound the period. Eight lanes
+that each carry a 120-point and a 48-point comb-2 user, with the starts of all sixteen users
+on one residue modulo 8, send 336 words per symbol to each of four destinations, well inside
+the 567-cycle window of section 8.1. Each lane maps at half a word per cycle, so M = 240 and
+96, f = 2 and T_min = T(48) = 109, and the bound is 269 + 130 + (3 x 120 - 109) = 650
+cycles. The mix does not keep the period, although as comb-1 users it passes the rule (530
+cycles). Of the mixes above, only the six 12-point blocks pass the rule when all eight lanes
+carry them as comb-2 users (342 cycles) or comb-4 users (351 cycles) on one set of
+destinations. With at most four lanes on the destinations of comb-2 users, or two on those
+of comb-4 users, the table applies as it stands.
 
 8.6 Full occupancy
 ------------------
@@ -763,8 +786,8 @@ the 4,096 subcarriers of a grid can carry users at that rate. A grid with all it
 subcarriers in use needs about 512 samples per lane and symbol. Lanes that map 504 samples
 per symbol (the mixes of 504 samples above) have periods of 1,098 to 1,827 cycles, which
 serves 24 to 40 streams, or 2,242 to 3,730 subcarriers per 1,000 cycles. The testbench's
-workload run measures the readout rate with a mix inside the rule of section 8.5, and its
-full-occupancy figure is recorded only.
+workload run measures the readout rate with comb-1 users inside the rule of section 8.5, and
+its full-occupancy figure is recorded only.
 
 9. Reference Documents
 ======================

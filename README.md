@@ -56,7 +56,7 @@ sign-off S27 on run T24 (commit 7072346). The runs are described in `runs/`.
 | Static IR drop (top 2.0%, lane 1.0%) | at most 3% | lane 0.60% VDD; top 1.41% VDD, 1.34% VSS of its 2.0% share; 2.01% for both levels | S20, S27 |
 | Scatter latency | at most 8 cycles | 5 cycles | `tests/latency` |
 | Readout latency, `ifft_req` to first word | at most 11 cycles | 10 cycles | bench, every run |
-| Grid readout rate | at least 7,467 subcarriers per 1,000 cycles | 7,846 | bench `+test=workload` |
+| Grid readout rate | at least 7,467 subcarriers per 1,000 cycles | 7,846 with comb-1 users | bench `+test=workload` |
 | 960-point transform, last sample to done | at most 1,500 cycles | 1,405 cycles | `tests/latency` |
 | Cells, lane | plan 27,000, limit 81,000 | 63,690 at synthesis, 69,323 routed | S20, `check_targets.tcl` on L14 |
 | Cells, top's own logic | plan 16,000, limit 48,000 | 37,350 routed, lanes aside | `check_targets.tcl` on T24 |
