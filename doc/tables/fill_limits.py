@@ -26,10 +26,11 @@ SYMBOLS = 400
 QUEUE_BEATS = 16
 HOLD_SAMPLES = 19
 
-# A held block starts this long after the engine goes idle: the resumed credit
-# reaches the top's port (5 cycles, assumed), the beats held beyond the queue
+# A held block starts this long after the engine's done pulse: the lane's
+# first resumed credit comes in the fourth cycle and the top's port takes a
+# beat on it from the third cycle after that, the beats held beyond the queue
 # follow, and the last one takes the model's input path to the engine start.
-CREDIT_TO_PORT = 5
+CREDIT_TO_PORT = 6
 RESUME_CYCLES = CREDIT_TO_PORT + HOLD_SAMPLES - QUEUE_BEATS + INPUT_PATH
 TRANSFORM = {n: model_cycles(n) for n in SIZES}
 
