@@ -24,7 +24,8 @@ The block's clocks and resets are listed below.
 Pin            Frequency    Requirement
 =============  ===========  ============================================================
 ``clk``        1,228.8 MHz  Core clock, 100 MHz in scan shift
-``reg_clk``    100 MHz      Register port clock, asynchronous to ``clk``
+``reg_clk``    100 MHz      Register port clock, asynchronous to ``clk``. It may stop
+                            while ``reg_req`` and ``reg_ack`` are low.
 ``rst_n``      --           Core reset, asynchronous, low for at least 4 ``clk`` cycles
 ``rst_reg_n``  --           Register port reset, asynchronous, low for at least 4
                             ``reg_clk`` cycles
@@ -33,21 +34,21 @@ Pin            Frequency    Requirement
 Both resets are synchronized inside the block, so they need no timing relation to the
 clocks. Both clocks must run while their reset is low. At power-up the two resets are
 released in either order. ``sym_ready`` and ``grid_avail`` fall within five cycles of the
-falling edge of ``rst_n``. After ``rst_n`` rises, each lane clears its grid in about 260
-cycles, and ``sym_ready`` stays low until then. GRID_STATUS bit 4 shows that all lanes are
-ready. Register accesses may start as soon as ``rst_reg_n`` is high. An access that starts
-while the core is still in reset waits and is performed after it.
+falling edge of ``rst_n``. After ``rst_n`` rises, each lane clears its grid, and
+``sym_ready`` rises at most 270 cycles after ``rst_n`` rises. GRID_STATUS bit 4 shows that
+all lanes are ready. Register accesses may start as soon as ``rst_reg_n`` is high. An access
+that starts while the core is still in reset waits and is performed after it.
 
 Either reset may be applied alone in operation. A core reset clears the descriptors, the
 grid and every transfer in progress, but keeps the twiddle tables, and the streams and the
 IFFT must then follow sections 4 and 5. An access that the core has taken but not yet
-acknowledged when a core reset comes is completed without being performed and sets
-PORT_STATUS.ABORTED. The host repeats an aborted write after the reset. A core reset clears
-TW_ADDR, and an aborted broadcast twiddle write may have been stored in any subset of the
-lanes, so after an aborted twiddle write the host writes TW_ADDR and the whole region again.
-A register-port reset clears only the port. The host drops ``reg_req`` while ``rst_reg_n``
-is low and treats the interrupted access as unknown. It has been performed once or not at
-all.
+acknowledged when a core reset comes is completed as aborted and sets PORT_STATUS.ABORTED.
+The host repeats an aborted write after the reset. A core reset clears TW_ADDR, and an
+aborted twiddle write, unicast or broadcast, may have been stored in the lanes that it
+addressed, so after an aborted twiddle write the host writes TW_ADDR and the whole region
+again. A register-port reset clears only the port. The host drops ``reg_req`` while
+``rst_reg_n`` is low and treats the interrupted access as unknown. It has been performed
+once or not at all.
 
 3. Configuration
 ================

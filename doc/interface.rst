@@ -170,12 +170,15 @@ The register port is a four-phase handshake on ``reg_clk``.
 1. The host sets ``reg_we``, ``reg_addr`` and ``reg_wdata`` and raises ``reg_req``. They must
    stay stable while ``reg_req`` is high.
 2. The port performs the access and raises ``reg_ack``. For a read, ``reg_rdata`` is valid
-   while ``reg_ack`` is high. It is zero otherwise.
+   while ``reg_ack`` is high. It is zero at all other times, and during the acknowledge of a
+   write.
 3. The host drops ``reg_req``, and the port then drops ``reg_ack``.
 
 A new access may start once ``reg_ack`` has been seen low. A broadcast write is acknowledged
-when all eight lanes have performed it. One access takes about ten
-``reg_clk`` cycles, more when a twiddle write waits for the transform engine (section 6.4).
+when all eight lanes have performed it. With both clocks at the frequencies of section 2.1,
+``reg_ack`` rises at most 7 ``reg_clk`` cycles after ``reg_req`` rises and falls at most 4
+cycles after it falls, except for a twiddle write that waits for the engine (section 6.4) and
+for an access that meets a reset (section 7).
 
 5.2 Address map
 ---------------
@@ -212,8 +215,10 @@ Address  Name             Access  Contents
 0x004    READOUT_COUNT    RO      Bits 15:0 readouts started since the core reset
 =======  ===============  ======  ================================================================
 
-Buffer states are 0 free, 1 filling, 2 complete and 3 reading. W1C bits are cleared by
-writing one.
+Buffer states are 0 free, 1 filling, 2 complete and 3 reading. A free buffer becomes filling
+as soon as all lanes are ready, before any lane maps into it. With no traffic, after power-up
+and again once every symbol has been read, GRID_STATUS therefore reads 0x15. While the lanes
+clear their grid after a core reset it reads 0x00. W1C bits are cleared by writing one.
 
 6.2 Lane registers
 ------------------
@@ -237,7 +242,8 @@ Offset  Name             Access  Contents
 0x3A    TW_DATA_HI       WO      Writes the twiddle word and steps TW_ADDR
 ======  ===============  ======  =================================================================
 
-Unused bits read as zero. Write-only registers read as zero.
+Unused bits read as zero. Write-only registers read as zero. ENGINE_BUSY is high from the
+start of a transform until it completes, and BLOCK_COUNT counts the block when it completes.
 
 6.3 Descriptors
 ---------------
@@ -276,12 +282,12 @@ The write of TW_DATA_HI stores {TW_DATA_HI, TW_DATA_LO} at TW_ADDR and adds one 
 field of TW_ADDR (255 wraps to 0, the table bit is kept). While the lane's transform engine
 reads the tables, the store waits, and ``reg_ack`` rises only after it.
 
-Configuration rule: the regions of one lane must lie inside 256 words and must not overlap
-a region in use. Two size families of any base sizes fit (960 and 900 take 121 and 113
-words), as does any set of sizes that divide one base. The host assigns users to lanes by this
-rule. The tables keep their contents through a core reset. A broadcast twiddle write that a
-core reset aborts may have been stored in any subset of the lanes, so after ABORTED the host
-writes TW_ADDR and the whole region again.
+Configuration rule: the regions of one lane must lie inside 256 words and must not overlap a
+region in use. Two size families of any base sizes fit (960 and 900 take 121 and 113 words),
+as does any set of sizes that divide one base. The host assigns users to lanes by this rule.
+The tables keep their contents through a core reset. A twiddle write that a core reset
+aborts may have been stored in the lane that it addressed, or for a broadcast write in any
+subset of the lanes, so after ABORTED the host writes TW_ADDR and the whole region again.
 
 7. Resets
 =========
@@ -291,12 +297,12 @@ writes TW_ADDR and the whole region again.
 
 ``rst_n`` is asynchronous at the pin and is synchronized to ``clk``. It must be held low for
 at least four ``clk`` cycles. A core reset alone clears the lanes (descriptors, staging
-registers, counters and all transfers in progress), the crossbar, the grid control, the
-core half of the register port and the register bus. Each lane then writes zero to its whole
-grid, which takes about 260 cycles. ``sym_ready`` and ``grid_avail`` fall within five cycles
-of the falling edge of ``rst_n``, because the reset passes a synchronizer. ``sym_ready`` then
-stays low until the clearing ends, and ``grid_avail`` stays low until a new symbol is
-complete.
+registers, counters, EXPONENT registers and all transfers in progress), the crossbar, the
+grid control, the core half of the register port and the register bus. Each lane then writes
+zero to its whole grid. ``sym_ready`` and ``grid_avail`` fall within five cycles of the
+falling edge of ``rst_n``, because the reset passes a synchronizer. ``sym_ready`` then stays
+low until the clearing ends, and it rises at most 270 cycles after ``rst_n`` rises.
+``grid_avail`` stays low until a new symbol is complete.
 
 A readout in progress ends. ``grid_valid`` falls within five cycles of the falling edge of
 ``rst_n`` and stays low until a new symbol is read, and the symbol being read is lost.
@@ -306,14 +312,16 @@ it had not finished, on all lanes, and restart every stream with the header of a
 symbol. The first beat that a stream accepts after a core reset is taken as a header.
 
 A register access that the core half has taken and not yet acknowledged when the core reset
-reaches it is completed by the register port without being performed. A write is dropped, a
-read returns zero, and PORT_STATUS.ABORTED is set. This completion comes after the reset
-ends, so its ``reg_ack`` stays low while the core is in reset. The access is never performed
-later, even for a reset shorter than a ``reg_clk`` period. A request that reaches the core
-half in the first two cycles of the reset, or that starts while the core is in reset, waits
-and is performed after the reset. An access that the core half has acknowledged before the
-reset reaches it completes normally, with its read data and ABORTED clear, whatever the
-length of the reset. Its ``reg_ack`` can rise while ``rst_n`` is still low.
+reaches it is completed by the register port as aborted. A read returns zero, and
+PORT_STATUS.ABORTED is set. An aborted write has no effect that outlasts the reset, except
+that an aborted twiddle write, unicast or broadcast, may have been stored in the lanes that
+it addressed. This completion comes after the reset ends, so its ``reg_ack`` stays low while
+the core is in reset. The access is never performed later, even for a reset shorter than a
+``reg_clk`` period. A request that reaches the core half in the first two cycles of the
+reset, or that starts while the core is in reset, waits and is performed after the reset. An
+access that the core half has acknowledged before the reset reaches it completes normally,
+with its read data and ABORTED clear, whatever the length of the reset. Its ``reg_ack`` can
+rise while ``rst_n`` is still low.
 
 7.2 Register port reset
 -----------------------
@@ -339,6 +347,9 @@ lanes fill a grid within that period.
 A 960-point transform completes within 1,500 cycles of its last sample accepted at the top's
 port. The fill limits per size, the transform times and the user mixes that fill a grid in
 the 80-stream period are tabulated in the Quiltra-DFTP Block Specification, section Grid Fill.
+The period that a mix keeps depends also on how many lanes map comb-2 or comb-4 users onto
+the same grid partitions (subcarrier index modulo 8), because each partition takes one word
+per cycle.
 
 9. Contention and Ordering
 ==========================
@@ -411,17 +422,19 @@ s[11:4]. A lane reads grid word w of buffer b from bank 2b + w[0] at row w[8:1],
 is read in alternate cycles and the other cycle writes zero to the entry just read.
 
 The stream and crossbar use credits. The top holds one credit for each entry of the lane's
-input queue and forwards a beat only with a credit. The lane returns a credit when it takes a
-beat from its queue. A credit returned when the lane takes beat b admits beat b + 16, so the
-lane stops returning credits while the block it is writing will be transformed, has at most
-19 samples still to come, and a transform is running or waiting. It resumes when the engine
-is idle. The hold takes effect a few cycles after the block ahead has ended, so the credits of
-the first beats of a block that follows at once still return. The last sample of such a block
-therefore passes the top's port only when the engine will be free for it. Blocks of 12 samples are shorter than the queue and are not held. The top raises ``sym_ready[l]``
-only while it holds a credit for lane l. The lane likewise holds one credit for each entry of
-its queue in the crossbar. Both credit counts are zero after a core reset. The lane returns
-its 16 stream credits as pulses once its grid is cleared, and the top returns the 10
-crossbar credits as pulses after the reset.
+input queue and forwards a beat only with a credit. The lane returns a credit when it takes
+a beat from its queue. A credit returned when the lane takes beat b admits beat b + 16, so
+the lane stops returning credits while the block it is writing will be transformed, has at
+most 19 samples still to come, and a transform is running or waiting. It resumes with a
+``sym_credit`` pulse in the fourth cycle after the done pulse of the transform ahead. The
+hold takes effect a few cycles after the block ahead has ended, so the credits of the first
+beats of a block that follows at once still return. The last sample of such a block
+therefore passes the top's port only when the engine will be free for it. Blocks of 12
+samples are shorter than the queue and are not held. The top raises ``sym_ready[l]`` only
+while it holds a credit for lane l. The lane likewise holds one credit for each entry of its
+queue in the crossbar. Both credit counts are zero after a core reset. The lane returns its
+16 stream credits as pulses once its grid is cleared, and the top returns the 10 crossbar
+credits as pulses after the reset.
 
 A lane holds one symbol grant at a time. The top sends the next grant only after the lane's
 ``ctl_eos`` for the previous symbol has arrived. ``grid_valid`` is high when every lane's

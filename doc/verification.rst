@@ -88,9 +88,6 @@ Status after the traffic has drained           LANE_STATUS, BLOCK_COUNT, EXPONEN
                                                GRID_STATUS
 =============================================  ===================================================
 
-An idle buffer may read as free or as filling in GRID_STATUS, because the specification does not
-say when a granted buffer becomes filling.
-
 4. Runs
 =======
 
@@ -186,7 +183,7 @@ rate check then fails at 6,828 subcarriers per 1,000 cycles for such a lane.
 Where a core reset meets an access in flight, the specification allows three outcomes (aborted,
 performed after the reset, or completed before it). The bench accepts each, but only with a
 consistent ABORTED bit: a read that returns zero must have set ABORTED, and a write that
-ABORTED reports as dropped must not appear in the register afterwards.
+ABORTED marks as aborted must not appear in the register afterwards.
 
 5. Figures
 ==========
@@ -420,9 +417,9 @@ early. At a discarded block end the mutant delays a credit by one cycle instead.
 
 The mutant is therefore visible at ``sym_ready``, where a stall for credits ends one cycle
 sooner. The Interface Specification sets no lower bound on when a credit returns, and its
-hold rule of section 10 is given per block, not to the cycle, so both lanes meet it and no
-check of the bench can tell them apart. Catching the mutant would need the start of the
-hold specified to the cycle. It is left open.
+hold of section 10 starts at a point given per block, not to the cycle, so both lanes meet
+it and no check of the bench can tell them apart. Catching the mutant would need the start
+of the hold specified to the cycle. It is left open.
 
 The arbiter mutant drops ``masked[1]`` from the reduction that forms ``masked_below[3]``
 (``dftp_xbar_arbiter.sv``, line 39) in the arbiter of partition 6. After a grant to lane 0

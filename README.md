@@ -56,7 +56,7 @@ sign-off S27 on run T24 (commit 7072346). The runs are described in `runs/`.
 | Static IR drop (top 2.0%, lane 1.0%) | at most 3% | lane 0.60% VDD; top 1.41% VDD, 1.34% VSS of its 2.0% share; 2.01% for both levels | S20, S27 |
 | Scatter latency | at most 8 cycles | 5 cycles | `tests/latency` |
 | Readout latency, `ifft_req` to first word | at most 11 cycles | 10 cycles | bench, every run |
-| Grid readout rate | at least 7,467 subcarriers per 1,000 cycles | 7,846 | bench `+test=workload` |
+| Grid readout rate | at least 7,467 subcarriers per 1,000 cycles | 7,846 with comb-1 users | bench `+test=workload` |
 | 960-point transform, last sample to done | at most 1,500 cycles | 1,405 cycles | `tests/latency` |
 | Cells, lane | plan 27,000, limit 81,000 | 63,690 at synthesis, 69,323 routed | S20, `check_targets.tcl` on L14 |
 | Cells, top's own logic | plan 16,000, limit 48,000 | 37,350 routed, lanes aside | `check_targets.tcl` on T24 |
@@ -82,8 +82,8 @@ Open, with the runs that show them:
   SS (L14, repeated exactly by the rebuild of the seventh pass), top hold +2.6 ps at FF and
   the worst lane input at 79.0 ps against 80 ps (T24).
 - Mutant `end_ok` inverted in `engine_idle` (lane 2) returns one credit about 10 cycles
-  early, which `sym_ready` shows and the specification allows, since its credit-hold rule is
-  not stated to the cycle (`runs/mutant_survivors.rst`).
+  early, which `sym_ready` shows and the specification allows, since the start of its credit
+  hold is not stated to the cycle (`runs/mutant_survivors.rst`).
 - CI passed in 1,123 s (run C3, beside a 6-thread route), 77 s inside the 20-minute aim, and
   took 2,079 s and 2,355 s (C1, C2) on a machine running about twice its core count
   (`runs/ci_time.rst`). The margin is small.
