@@ -1942,7 +1942,7 @@ module dftp_top_tb;
 
     // ABORTED set by a core reset under a read, so that the register reset can clear it
     data = 0;
-    for (int offset = 4; offset <= 40 && data !== 1; offset += 3) begin
+    for (int offset = 1; offset <= 40 && data !== 1; offset++) begin
       reset_under_access(1'b0, ID_ADDR, 0, offset, 8);
       reg_finish("read in flight at the core reset");
       host_sync();
