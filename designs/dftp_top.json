@@ -89,13 +89,14 @@
       "+test=buffers",
       "+test=core_reset",
       "+test=register_reset",
+      "+test=ack_reset",
       "+test=sizes +reg_period_ns=2.5",
       "+test=mapping",
       "+test=contention",
       "+test=workload",
       "+test=lanes +reg_period_ns=2.5"
     ],
-    "seconds": 37
+    "seconds": 42
   },
   "spec": "doc/interface.rst",
   "model": "model/dftp_model.py",

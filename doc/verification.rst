@@ -80,8 +80,10 @@ Readout words                                  512 in consecutive cycles, no wor
 ``sym_ready`` once it has risen                Falls only in the cycle after a beat accepted on
                                                its stream, or within 5 cycles of a core reset
 ``reg_rdata`` while ``reg_ack`` is low         Zero
-``reg_ack``                                    Rises only for a request, never while the core
-                                               or the register port is in reset
+``reg_ack``                                    Rises only for a request, never while the
+                                               register port is in reset, and while the core
+                                               is in reset only for a normal completion
+PORT_STATUS at every read                      ABORTED as the monitor's copy expects
 Every register read                            Equal to the expected value, all 32 bits
 Status after the traffic has drained           LANE_STATUS, BLOCK_COUNT, EXPONENT of every used
                                                descriptor, SYMBOL_COUNT, READOUT_COUNT,
@@ -90,6 +92,16 @@ Status after the traffic has drained           LANE_STATUS, BLOCK_COUNT, EXPONEN
 
 An idle buffer may read as free or as filling in GRID_STATUS, because the specification does not
 say when a granted buffer becomes filling.
+
+An access may complete while the core is in reset only if it completes normally, which shows
+at the next read of PORT_STATUS. The register port monitor therefore keeps a copy of ABORTED.
+The register port reset and a write of one clear it, and an access that a core reset met makes
+it unknown unless its ``reg_ack`` rose in the reset. A ``reg_ack`` rises in the reset when
+``rst_n`` is low at that ``reg_clk`` edge or has fallen since the edge before. Every read of
+PORT_STATUS must match a known copy, so ABORTED must be clear after such an access. The bench
+fails when it cannot judge one, that is when ABORTED is already set or unknown, or when another
+access met by a core reset, a write of one, a register port reset or the end of the run comes
+before the next read of PORT_STATUS.
 
 4. Runs
 =======
@@ -131,6 +143,15 @@ Plusargs                            Checks                                      
 ``+test=register_reset``            Six register port resets into twiddle stores, an access    7.2, 9       2-6
                                     in the first cycle after each, ABORTED cleared, traffic
                                     unaffected
+``+test=ack_reset``                 A read of ID and a write of lane 2 STAGE1, each with       5.1, 6.1,    --
+                                    ``rst_n`` falling at every ``clk`` cycle from the first    7.1
+                                    after ``reg_req`` to two after the host sees ``reg_ack``
+                                    without a reset, 4 and 60 cycles low from the same edge
+                                    and phase. Every outcome normal or aborted, the same for
+                                    both lengths, aborted offsets in one run, ``reg_ack`` in
+                                    the 60-cycle reset for acknowledged accesses. An access
+                                    in the first cycle after each reset, PORT_STATUS read
+                                    and ABORTED cleared, then one grid
 ``+test=sizes +reg_period_ns=2.5``  All 30 sizes, two stimuli each, 830 region words. Lane 0   3.4, 3.5,    1, 10
                                     holds 960 and 900 with six divisors                        6.4
 ``+test=mapping``                   Comb codes 0 to 3, hop with slot parity 0 and 1, wrap      3.4          --
@@ -188,6 +209,18 @@ performed after the reset, or completed before it). The bench accepts each, but 
 consistent ABORTED bit: a read that returns zero must have set ABORTED, and a write that
 ABORTED reports as dropped must not appear in the register afterwards.
 
+The ack_reset run holds the register port to the rule of section 7.1 of the Interface
+Specification that an access acknowledged before the core reset reaches the core half completes
+normally whatever the length of the reset. Each offset is run twice, with ``rst_n`` low for 4
+and for 60 cycles. The first case starts on a falling ``reg_clk`` edge at least 40 ps away from
+every ``clk`` edge, both there and at the rising ``reg_clk`` edge that takes the request, and
+the second starts at the same phase of ``clk`` within 30 ps. Both therefore count the same
+``clk`` edges from ``reg_req`` to the fall of ``rst_n``, and the port takes the request at the
+same point of a ``clk`` cycle. The run fails unless some offset is aborted and some ``reg_ack``
+rises during a 60-cycle reset, which shows that the sweep spans both the access in flight and
+the acknowledge. The reset clears most registers, so the outcome of the write is judged by
+ABORTED alone. The read of STAGE1 after each reset checks that a dropped write never lands.
+
 5. Figures
 ==========
 
@@ -219,6 +252,7 @@ Run                                 Result  Time (s)  Figures
 ``+test=buffers``                   pass    1.1       latency 10
 ``+test=core_reset``                pass    2.5       latency 10
 ``+test=register_reset``            pass    1.1       latency 10
+``+test=ack_reset``                 pass    3.4       latency 10
 ``+test=sizes +reg_period_ns=2.5``  pass    10.0      latency 10
 ``+test=mapping``                   pass    2.7       latency 10
 ``+test=contention``                pass    2.9       latency 10
@@ -226,6 +260,11 @@ Run                                 Result  Time (s)  Figures
                                                       latency 10
 ``+test=lanes +reg_period_ns=2.5``  pass    3.7       latency 10
 ==================================  ======  ========  ==============================================
+
+The ack_reset run was added after run M7. Its time comes from the sign-off bench check that
+added it, with four runs at a time, in which the twelve runs took 27.7 s together. A second
+check under a heavier load took 4.3 s for it and 36.6 s for all twelve. The run simulates
+56,300 cycles, 50,600 of them in its two sweeps of 102 resets each.
 
 The eleven runs take about 34 s together, as they did before the stream ready check and the
 impulse blocks were added (34.4 s, with the two benches run in turn). The RTL simulates about
@@ -248,9 +287,29 @@ The checks were seen to fail on bad inputs: one output word changed in a copy of
 ``dftp_mapping.vec`` stops the mapping run at that subcarrier, and a copy of the register port
 that never sets ABORTED stops the core reset run at the first aborted read.
 
-The checks for findings 3-3, 3-5 and 3-6, and the checks of the lanes run and of the empty
-block in the errors run, were seen to fail as listed below. The plusarg
-``+inject=NAME`` turns one expectation of the bench around and is used by no run of section 4.
+The ack_reset run was seen to fail on two copies of the core half of the register port. The
+core half of commit 55a4695 rewrote its read data and abort flag as aborted whenever it left a
+core reset with the request still high, although the register half could still be taking the
+completion of an access acknowledged before the reset. With a 60-cycle reset the register half
+takes the data during the reset and the read completes normally, and the run stops at the first
+offset where the two lengths differ.
+
+.. code-block:: text
+
+   BENCH FAIL: [10063] read of ID, rst_n falling 15 clk cycles after reg_req: zero with ABORTED set after a 4-cycle reset, ID with ABORTED clear after a 60-cycle one
+
+The second copy completes an access in flight as aborted at the start of the core reset
+instead of after it, so its ``reg_ack`` rises during a 60-cycle reset. The short and long
+resets agree, and the register port monitor stops it.
+
+.. code-block:: text
+
+   BENCH FAIL: [3779] PORT_STATUS.ABORTED 1, expected 0 after the access whose reg_ack rose at cycle 3620 in the core reset from cycle 3582
+
+The checks for findings 3-3, 3-5 and 3-6, the checks of the lanes run and of the empty block
+in the errors run, and the monitor's copy of ABORTED were seen to fail as listed below. The
+plusarg ``+inject=NAME`` turns one expectation of the bench around and is used by no run of
+section 4.
 
 =============================================  ==================================================
 Bad input                                      Result
@@ -269,6 +328,9 @@ Bad input                                      Result
 ``+test=core_reset +inject=stale_grid``        Stops at subcarrier 200 of the first grid after
                                                the reset, where a word of the lost symbol is
                                                expected and zero is read
+``+test=ack_reset +inject=ack_in_reset``       With ABORTED expected set after a ``reg_ack`` in
+                                               a core reset, stops at the read of PORT_STATUS
+                                               after the first (offset 15 of the read of ID)
 One output bit flipped in a tiny 12-point      Stops the buffers run at subcarrier 3137 of
 block of a copy of ``dftp_blocks.vec``         symbol 2 (lane 3, descriptor 5)
 ``+test=lanes +inject=latency``                With the BLOCK_COUNT read raised 1,300 cycles

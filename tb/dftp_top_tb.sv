@@ -693,17 +693,39 @@ module dftp_top_tb;
   // Register port monitor
   // ==========================================================================
 
-  int  register_low_cycles = 0;
-  int  core_low_register_cycles = 0;
-  bit  register_checks = 0;
+  int   register_low_cycles = 0;
+  bit   register_checks = 0;
   logic previous_ack = 1'b0;
   logic previous_req = 1'b0;
 
+  // An access may complete while rst_n is low only if it completes normally,
+  // which shows at the next read of PORT_STATUS. The monitor therefore keeps
+  // its own copy of ABORTED, unknown after an access that a core reset may
+  // have aborted, and holds every read of PORT_STATUS to it. An access
+  // acknowledged in a core reset must be judged by such a read before another
+  // access that a core reset met completes, or its outcome would be ambiguous.
+  bit     core_fell = 0;
+  bit     core_down = 0;
+  bit     request_open = 0;
+  bit     request_cut = 0;
+  bit     aborted_known = 1;
+  bit     aborted_copy = 0;
+  bit     early_pending = 0;
+  longint early_cycle = 0;
+  longint early_fall = 0;
+  longint edge_cycle = 0;
+  int     early_acks = 0;
+
+  always @(negedge rst_n)
+    core_fell = 1'b1;
+
   always @(posedge reg_clk) begin
-    register_low_cycles      <= rst_reg_n !== 1'b1 ? register_low_cycles + 1 : 0;
-    core_low_register_cycles <= rst_n !== 1'b1 ? core_low_register_cycles + 1 : 0;
-    previous_ack             <= reg_ack;
-    previous_req             <= reg_req;
+    bit down_now;
+    down_now = rst_n !== 1'b1 || core_fell;
+    core_fell = 1'b0;
+    register_low_cycles <= rst_reg_n !== 1'b1 ? register_low_cycles + 1 : 0;
+    previous_ack        <= reg_ack;
+    previous_req        <= reg_req;
     if (register_checks && rst_reg_n === 1'b1 && register_low_cycles == 0) begin
       if (reg_ack !== 1'b0 && reg_ack !== 1'b1)
         fail("reg_ack unknown");
@@ -711,9 +733,60 @@ module dftp_top_tb;
         fail($sformatf("reg_rdata %h while reg_ack is low", reg_rdata));
       if (reg_ack === 1'b1 && previous_ack === 1'b0 && !previous_req)
         fail("reg_ack rose without a request");
-      if (reg_ack === 1'b1 && previous_ack === 1'b0 && core_low_register_cycles >= 3)
-        fail("reg_ack rose while the core is in reset");
+
+      // completion, judged by the core reset state at the edge where reg_ack rose
+      if (reg_ack === 1'b1 && previous_ack === 1'b0) begin
+        if (reg_addr == PORT_STATUS_ADDR && !reg_we) begin
+          if (aborted_known && reg_rdata[0] !== aborted_copy) begin
+            if (early_pending)
+              fail($sformatf("PORT_STATUS.ABORTED %0d, expected %0d after the access whose reg_ack rose at cycle %0d in the core reset from cycle %0d",
+                             reg_rdata[0], aborted_copy, early_cycle, early_fall));
+            fail($sformatf("PORT_STATUS.ABORTED %0d, expected %0d with no access met by a core reset since",
+                           reg_rdata[0], aborted_copy));
+          end
+          aborted_known = 1'b1;
+          aborted_copy  = reg_rdata[0];
+          early_pending = 1'b0;
+        end else if (reg_addr == PORT_STATUS_ADDR) begin
+          if (reg_wdata[0]) begin
+            if (early_pending)
+              fail("bench: ABORTED cleared before the access acknowledged in a core reset was judged");
+            aborted_known = 1'b1;
+            aborted_copy  = 1'b0;
+          end
+        end else if (core_down) begin
+          if (!aborted_known || aborted_copy)
+            fail($sformatf("bench: reg_ack rose while the core is in reset with ABORTED %0s, so the completion cannot be judged",
+                           aborted_known ? "already set" : "unknown"));
+          early_pending = 1'b1;
+          early_cycle   = edge_cycle;
+          early_fall    = fall_cycle;
+          early_acks++;
+          if (inject == "ack_in_reset")
+            aborted_copy = 1'b1;
+        end else if (request_cut) begin
+          if (early_pending)
+            fail("bench: an access met by a core reset completed before the access acknowledged in a core reset was judged");
+          if (!aborted_copy)
+            aborted_known = 1'b0;
+        end
+        request_open = 1'b0;
+      end
+
+      // requests met by a core reset
+      if (reg_req === 1'b1 && reg_ack !== 1'b1) begin
+        request_cut  = request_open ? request_cut | down_now : down_now;
+        request_open = 1'b1;
+      end
+    end else begin
+      request_open  = 1'b0;
+      aborted_known = 1'b1;
+      aborted_copy  = 1'b0;
+      if (early_pending && rst_reg_n !== 1'b1)
+        fail("bench: a register port reset came before the access acknowledged in a core reset was judged");
     end
+    core_down  = down_now;
+    edge_cycle = cycle;
     if (register_checks && register_low_cycles >= RESET_GRACE && reg_ack !== 1'b0)
       fail("reg_ack high during the register port reset");
   end
@@ -2011,6 +2084,194 @@ module dftp_top_tb;
   endtask
 
   // ==========================================================================
+  // Run: core reset around the acknowledge of a register access
+  // ==========================================================================
+
+  localparam int          ACK_RESET_LONG  = 60;
+  localparam longint      EDGE_MARGIN_PS  = 40;
+  localparam longint      PHASE_MATCH_PS  = 30;
+  localparam logic [11:0] ACK_RESET_STAGE = 12'hA05;
+  localparam logic [31:0] ACK_RESET_VALUE = 32'h0ABC_0DEF;
+
+  longint clk_rise_ps = 0;
+  longint clk_fall_ps = 0;
+  longint clk_step_ps = 1;
+  longint reg_rise_ps = 0;
+
+  // $realtime is copied to a real first, because Verilator drops its fraction
+  // inside an expression.
+  function automatic longint now_ps();
+    real now_ns;
+    now_ns = $realtime;
+    return longint'(now_ns * 1000.0);
+  endfunction
+
+  always @(posedge clk) begin
+    clk_step_ps = now_ps() - clk_rise_ps;
+    clk_rise_ps = now_ps();
+  end
+
+  always @(negedge clk)
+    clk_fall_ps = now_ps();
+
+  always @(posedge reg_clk)
+    reg_rise_ps = now_ps();
+
+  // Both cases of a pair start on a falling reg_clk edge. The first is at least
+  // EDGE_MARGIN_PS clear of the clk edges, both where the host drives reg_req
+  // and at the rising reg_clk edge that takes it. The second has the same phase
+  // of clk within PHASE_MATCH_PS, which is less than the margin, so both count
+  // the same clk edges from reg_req to rst_n.
+  task automatic wait_start_edge(longint match, output longint phase);
+    bit     found = 0;
+    longint take_ps;
+    longint take_phase;
+    longint drive_phase;
+    while (!found) begin
+      @(negedge reg_clk);
+      take_ps     = 2 * now_ps() - reg_rise_ps;
+      take_phase  = (take_ps - clk_rise_ps) % clk_step_ps;
+      drive_phase = (now_ps() - clk_fall_ps) % clk_step_ps;
+      if (match < 0)
+        found = take_phase >= EDGE_MARGIN_PS && take_phase <= clk_step_ps - EDGE_MARGIN_PS &&
+                drive_phase >= EDGE_MARGIN_PS && drive_phase <= clk_step_ps - EDGE_MARGIN_PS;
+      else
+        found = take_phase - match <= PHASE_MATCH_PS && match - take_phase <= PHASE_MATCH_PS;
+    end
+    phase = take_phase;
+  endtask
+
+  function automatic void raise_access(logic write, logic [11:0] address, logic [31:0] data);
+    reg_we    <= write;
+    reg_addr  <= address;
+    reg_wdata <= data;
+    reg_req   <= 1'b1;
+    access_raise_cycle = cycle;
+  endfunction
+
+  function automatic string outcome_text(bit write, bit aborted);
+    if (write)
+      return aborted ? "ABORTED set" : "ABORTED clear";
+    return aborted ? "zero with ABORTED set" : "ID with ABORTED clear";
+  endfunction
+
+  // The access under test starts at the caller's reg_clk edge, and rst_n falls
+  // on the offset-th falling clk edge after it. The next access starts in the
+  // first cycle after the reset, or once the port is free if it is still busy.
+  task automatic ack_reset_case(bit write, int offset, int low_cycles, output bit aborted);
+    logic [31:0] result;
+    logic [31:0] after;
+    logic [31:0] status;
+    string       what;
+
+    what = $sformatf("%0s, rst_n falling %0d clk cycles after reg_req, %0d cycles low", write ?
+                     "write of lane 2 STAGE1" : "read of ID", offset, low_cycles);
+    raise_access(write, write ? ACK_RESET_STAGE : ID_ADDR, write ? ACK_RESET_VALUE : 32'h0);
+    reg_finish(what);
+    repeat (offset - 1) @(negedge clk);
+    core_reset(low_cycles);
+
+    // first access after the reset
+    if (host_done < host_posted)
+      host_sync();
+    result = host_data;
+    raise_access(1'b0, write ? ACK_RESET_STAGE : ID_ADDR, 32'h0);
+    post(HOST_FINISH, 1'b0, '0, '0, !write, ID_VALUE,
+         {write ? "read of lane 2 STAGE1" : "read of ID", " after the core reset, ", what});
+    host_sync();
+    after = host_data;
+
+    // outcome
+    reg_read(PORT_STATUS_ADDR, status);
+    if (status !== 0 && status !== 1)
+      fail($sformatf("%s: PORT_STATUS %h", what, status));
+    aborted = status[0];
+    if (!write && (aborted ? result !== 0 : result !== ID_VALUE))
+      fail($sformatf("%s: read %h with ABORTED %0d", what, result, aborted));
+    if (write && (aborted ? after !== 0 : after !== 0 && after !== ACK_RESET_VALUE))
+      fail($sformatf("%s: STAGE1 reads %h after the reset with ABORTED %0d", what, after, aborted));
+    if (aborted) begin
+      reg_write(PORT_STATUS_ADDR, 1);
+      reg_expect(PORT_STATUS_ADDR, 0, "ABORTED after writing one to it");
+      host_sync();
+    end
+  endtask
+
+  // Offsets run from the first cycle of the access to two cycles after the
+  // host sees reg_ack without a reset. Aborted offsets must form one run.
+  task automatic sweep_ack_reset(bit write);
+    string  what = write ? "write of lane 2 STAGE1" : "read of ID";
+    longint phase;
+    longint long_phase;
+    int     latency;
+    int     first_aborted = -1;
+    int     last_aborted = -1;
+    int     early_before;
+    int     early_long = 0;
+    bit     short_aborted;
+    bit     long_aborted;
+
+    // latency without a reset
+    host_sync();
+    wait_start_edge(-1, phase);
+    raise_access(write, write ? ACK_RESET_STAGE : ID_ADDR, write ? ACK_RESET_VALUE : 32'h0);
+    reg_finish({what, " without a reset"});
+    host_sync();
+    latency = int'(access_ack_cycle - access_raise_cycle);
+    if (verbose)
+      note($sformatf("%s: reg_ack seen %0d cycles after reg_req, phase %0d ps", what, latency, phase));
+
+    for (int offset = 1; offset <= latency + 2; offset++) begin
+      wait_start_edge(-1, phase);
+      ack_reset_case(write, offset, RESET_MIN, short_aborted);
+      early_before = early_acks;
+      wait_start_edge(phase, long_phase);
+      ack_reset_case(write, offset, ACK_RESET_LONG, long_aborted);
+      early_long += early_acks - early_before;
+      if (verbose)
+        note($sformatf("%s, offset %0d at phases %0d and %0d ps: %0s, %0s", what, offset, phase, long_phase,
+                       outcome_text(write, short_aborted), outcome_text(write, long_aborted)));
+      if (short_aborted != long_aborted)
+        fail($sformatf("%s, rst_n falling %0d clk cycles after reg_req: %0s after a %0d-cycle reset, %0s after a %0d-cycle one",
+                       what, offset, outcome_text(write, short_aborted), RESET_MIN, outcome_text(write, long_aborted),
+                       ACK_RESET_LONG));
+      if (short_aborted) begin
+        if (last_aborted >= 0 && last_aborted != offset - 1)
+          fail($sformatf("%s: aborted with rst_n falling %0d and %0d clk cycles after reg_req, but not in between",
+                         what, last_aborted, offset));
+        if (first_aborted < 0)
+          first_aborted = offset;
+        last_aborted = offset;
+      end
+    end
+
+    note($sformatf("%s: reg_ack seen %0d cycles after reg_req without a reset; with rst_n falling 1 to %0d cycles after it, aborted from %0d to %0d, reg_ack in the %0d-cycle reset at %0d offsets",
+                   what, latency, latency + 2, first_aborted, last_aborted, ACK_RESET_LONG, early_long));
+    if (first_aborted < 0)
+      fail($sformatf("bench: no core reset aborted the %s, so the sweep missed the access in flight", what));
+    if (early_long == 0)
+      fail($sformatf("bench: no reg_ack of the %s rose in a core reset", what));
+  endtask
+
+  task automatic run_ack_reset();
+    load_library();
+    sweep_ack_reset(1'b0);
+    sweep_ack_reset(1'b1);
+
+    // traffic after the last reset
+    wait_clear();
+    program_region(BROADCAST, region_find(12, 100), 100);
+    broadcast_descriptors(12, 100, 40);
+    host_sync();
+    request_mode = REQ_ALWAYS;
+    for (int lane = 0; lane < 8; lane++)
+      queue_lane_user(lane, lane, 1'b1);
+    symbol_done();
+    wait_all_read(20000);
+    check_quiet_status(1'b1);
+  endtask
+
+  // ==========================================================================
   // Run: every lane, back-to-back 960-point blocks and held credits
   // ==========================================================================
 
@@ -2193,6 +2454,8 @@ module dftp_top_tb;
 
   task automatic finish_run();
     host_sync();
+    if (early_pending)
+      fail("bench: the access acknowledged in a core reset was never judged by a read of PORT_STATUS");
     if (readouts_checked_total == 0)
       fail("no grid was read");
     $display("FIGURE readout_latency_cycles %0d", worst_latency);
@@ -2243,7 +2506,7 @@ module dftp_top_tb;
         plan_file    = "dftp_workload.vec";
         plan_pending = 4;
       end
-      "registers", "commit", "errors", "buffers", "core_reset", "register_reset", "lanes": ;
+      "registers", "commit", "errors", "buffers", "core_reset", "register_reset", "ack_reset", "lanes": ;
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
     void'($value$plusargs("gap=%d", gap_percent));
@@ -2304,6 +2567,14 @@ module dftp_top_tb;
     wait (run_go);
     if (test_name == "register_reset") begin
       run_register_reset();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_go);
+    if (test_name == "ack_reset") begin
+      run_ack_reset();
       finish_run();
     end
   end
