@@ -89,7 +89,6 @@
       "+test=buffers",
       "+test=core_reset",
       "+test=register_reset",
-      "+test=ack_reset",
       "+test=sizes +reg_period_ns=2.5",
       "+test=mapping",
       "+test=contention",

@@ -133,25 +133,26 @@ Plusargs                            Checks                                      
                                     held through readouts. Lane 3 transforms tiny and
                                     full-scale 12-point blocks in turn while its symbol
                                     waits for a buffer
-``+test=core_reset``                Six core resets in mid-traffic (40, 4, 20, 120, 4 and 20   7.1, 9       3, 6, 7,
-                                    cycles): reads and writes in flight, an access in the                   2-4, 2-5,
+``+test=core_reset``                Six core resets in mid-traffic (40, 4, 20, 120, 4 and 20   5.1, 6.1,    3, 6, 7,
+                                    cycles): reads and writes in flight, an access in the      7.1, 9       2-4, 2-5,
                                     first cycle after and one started during the reset,                     3-5
                                     cleared registers, tables kept, first grids clear. The
                                     sixth cuts a readout at word 256 with the other buffer
                                     complete and requests held high: neither symbol read,
-                                    SYMBOL_COUNT and READOUT_COUNT zero, next grids correct
+                                    SYMBOL_COUNT and READOUT_COUNT zero, next grids correct.
+                                    Then the acknowledge sweeps: a read of ID and a write of
+                                    lane 2 STAGE1, each with ``rst_n`` falling at every
+                                    ``clk`` cycle from the first after ``reg_req`` to two
+                                    after the host sees ``reg_ack`` without a reset, 4 and
+                                    60 cycles low from the same edge and phase. Every
+                                    outcome normal or aborted, the same for both lengths,
+                                    aborted offsets in one run, ``reg_ack`` in the 60-cycle
+                                    reset for acknowledged accesses. An access in the first
+                                    cycle after each reset, PORT_STATUS read and ABORTED
+                                    cleared, then one grid
 ``+test=register_reset``            Six register port resets into twiddle stores, an access    7.2, 9       2-6
                                     in the first cycle after each, ABORTED cleared, traffic
                                     unaffected
-``+test=ack_reset``                 A read of ID and a write of lane 2 STAGE1, each with       5.1, 6.1,    --
-                                    ``rst_n`` falling at every ``clk`` cycle from the first    7.1
-                                    after ``reg_req`` to two after the host sees ``reg_ack``
-                                    without a reset, 4 and 60 cycles low from the same edge
-                                    and phase. Every outcome normal or aborted, the same for
-                                    both lengths, aborted offsets in one run, ``reg_ack`` in
-                                    the 60-cycle reset for acknowledged accesses. An access
-                                    in the first cycle after each reset, PORT_STATUS read
-                                    and ABORTED cleared, then one grid
 ``+test=sizes +reg_period_ns=2.5``  All 30 sizes, two stimuli each, 830 region words. Lane 0   3.4, 3.5,    1, 10
                                     holds 960 and 900 with six divisors                        6.4
 ``+test=mapping``                   Comb codes 0 to 3, hop with slot parity 0 and 1, wrap      3.4          --
@@ -209,7 +210,7 @@ performed after the reset, or completed before it). The bench accepts each, but 
 consistent ABORTED bit: a read that returns zero must have set ABORTED, and a write that
 ABORTED reports as dropped must not appear in the register afterwards.
 
-The ack_reset run holds the register port to the rule of section 7.1 of the Interface
+The acknowledge sweeps of the core reset run hold the register port to the rule of section 7.1 of the Interface
 Specification that an access acknowledged before the core reset reaches the core half completes
 normally whatever the length of the reset. Each offset is run twice, with ``rst_n`` low for 4
 and for 60 cycles. The first case starts on a falling ``reg_clk`` edge at least 40 ps away from
@@ -240,36 +241,29 @@ Figure                        Run                 Definition
 
 The table below gives the results of every run on the RTL, built with Verilator 5.046 as the
 sign-off tool builds it (``--timing``, ``--x-initial unique``, ``-O1``) and run on one thread.
-The times are processor seconds of the simulation alone, the mean of two runs of the bench of
-sign-off run M7 on a loaded machine.
+The times are processor seconds of the simulation alone, from the bench check of sign-off run
+S31, three runs at a time.
 
 ==================================  ======  ========  ==============================================
 Run                                 Result  Time (s)  Figures
 ==================================  ======  ========  ==============================================
-``+test=registers``                 pass    4.1       latency 10
-``+test=commit``                    pass    1.9       latency 10
-``+test=errors``                    pass    1.2       latency 10
-``+test=buffers``                   pass    1.1       latency 10
-``+test=core_reset``                pass    2.5       latency 10
-``+test=register_reset``            pass    1.1       latency 10
-``+test=ack_reset``                 pass    3.4       latency 10
-``+test=sizes +reg_period_ns=2.5``  pass    10.0      latency 10
-``+test=mapping``                   pass    2.7       latency 10
-``+test=contention``                pass    2.9       latency 10
-``+test=workload``                  pass    3.1       7,846 and 4,190 subcarriers per 1,000 cycles,
+``+test=registers``                 pass    2.1       latency 10
+``+test=commit``                    pass    1.0       latency 10
+``+test=errors``                    pass    0.5       latency 10
+``+test=buffers``                   pass    0.9       latency 10
+``+test=core_reset``                pass    3.8       latency 10
+``+test=register_reset``            pass    0.6       latency 10
+``+test=sizes +reg_period_ns=2.5``  pass    6.1       latency 10
+``+test=mapping``                   pass    1.6       latency 10
+``+test=contention``                pass    1.3       latency 10
+``+test=workload``                  pass    1.8       7,846 and 4,190 subcarriers per 1,000 cycles,
                                                       latency 10
-``+test=lanes +reg_period_ns=2.5``  pass    3.7       latency 10
+``+test=lanes +reg_period_ns=2.5``  pass    2.8       latency 10
 ==================================  ======  ========  ==============================================
 
-The ack_reset run was added after run M7. Its time comes from the sign-off bench check that
-added it, with four runs at a time, in which the twelve runs took 27.7 s together. A second
-check under a heavier load took 4.3 s for it and 36.6 s for all twelve. The run simulates
-56,300 cycles, 50,600 of them in its two sweeps of 102 resets each.
-
-The eleven runs take about 34 s together, as they did before the stream ready check and the
-impulse blocks were added (34.4 s, with the two benches run in turn). The RTL simulates about
-11,000 cycles per second, and the sizes run spends most of its 134,000 cycles on the 1,700
-register accesses of its twiddle regions. Every run of M7's bench also passes with random
+The eleven runs took 22.4 s together in S31. The acknowledge sweeps add 56,300 cycles to the
+core reset run, 50,600 of them in its two sweeps of 102 resets each. The sizes run spends most
+of its 134,000 cycles on the 1,700 register accesses of its twiddle regions. Every run of M7's bench also passes with random
 initial values (``+verilator+rand+reset+2``, seeds 1 and 2) when the RTL assertions are
 compiled out. The registers, buffers and core reset runs were repeated earlier with two more
 seeds, and with random initial values and the assertions compiled in on two seeds. They
@@ -287,8 +281,8 @@ The checks were seen to fail on bad inputs: one output word changed in a copy of
 ``dftp_mapping.vec`` stops the mapping run at that subcarrier, and a copy of the register port
 that never sets ABORTED stops the core reset run at the first aborted read.
 
-The ack_reset run was seen to fail on two copies of the core half of the register port. The
-core half of commit 55a4695 rewrote its read data and abort flag as aborted whenever it left a
+The acknowledge sweeps were seen to fail on two copies of the core half of the register port.
+The core half of commit 55a4695 rewrote its read data and abort flag as aborted whenever it left a
 core reset with the request still high, although the register half could still be taking the
 completion of an access acknowledged before the reset. With a 60-cycle reset the register half
 takes the data during the reset and the read completes normally, and the run stops at the first
@@ -328,7 +322,7 @@ Bad input                                      Result
 ``+test=core_reset +inject=stale_grid``        Stops at subcarrier 200 of the first grid after
                                                the reset, where a word of the lost symbol is
                                                expected and zero is read
-``+test=ack_reset +inject=ack_in_reset``       With ABORTED expected set after a ``reg_ack`` in
+``+test=core_reset +inject=ack_in_reset``      With ABORTED expected set after a ``reg_ack`` in
                                                a core reset, stops at the read of PORT_STATUS
                                                after the first (offset 15 of the read of ID)
 One output bit flipped in a tiny 12-point      Stops the buffers run at subcarrier 3137 of

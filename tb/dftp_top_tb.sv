@@ -2254,7 +2254,6 @@ module dftp_top_tb;
   endtask
 
   task automatic run_ack_reset();
-    load_library();
     sweep_ack_reset(1'b0);
     sweep_ack_reset(1'b1);
 
@@ -2506,7 +2505,7 @@ module dftp_top_tb;
         plan_file    = "dftp_workload.vec";
         plan_pending = 4;
       end
-      "registers", "commit", "errors", "buffers", "core_reset", "register_reset", "ack_reset", "lanes": ;
+      "registers", "commit", "errors", "buffers", "core_reset", "register_reset", "lanes": ;
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
     void'($value$plusargs("gap=%d", gap_percent));
@@ -2559,6 +2558,7 @@ module dftp_top_tb;
     wait (run_go);
     if (test_name == "core_reset") begin
       run_core_reset();
+      run_ack_reset();
       finish_run();
     end
   end
@@ -2567,14 +2567,6 @@ module dftp_top_tb;
     wait (run_go);
     if (test_name == "register_reset") begin
       run_register_reset();
-      finish_run();
-    end
-  end
-
-  initial begin
-    wait (run_go);
-    if (test_name == "ack_reset") begin
-      run_ack_reset();
       finish_run();
     end
   end
