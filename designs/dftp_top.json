@@ -95,7 +95,7 @@
       "+test=workload",
       "+test=lanes +reg_period_ns=2.5"
     ],
-    "seconds": 37
+    "seconds": 42
   },
   "spec": "doc/interface.rst",
   "model": "model/dftp_model.py",
