@@ -301,8 +301,8 @@ registers, counters, EXPONENT registers and all transfers in progress), the cros
 grid control, the core half of the register port and the register bus. Each lane then writes
 zero to its whole grid. ``sym_ready`` and ``grid_avail`` fall within five cycles of the
 falling edge of ``rst_n``, because the reset passes a synchronizer. ``sym_ready`` then stays
-low until the clearing ends, and it rises at most 270 cycles after ``rst_n`` rises.
-``grid_avail`` stays low until a new symbol is complete.
+low until the clearing ends, at least 256 cycles after ``rst_n`` rises, and it rises at most
+270 cycles after ``rst_n`` rises. ``grid_avail`` stays low until a new symbol is complete.
 
 A readout in progress ends. ``grid_valid`` falls within five cycles of the falling edge of
 ``rst_n`` and stays low until a new symbol is read, and the symbol being read is lost.

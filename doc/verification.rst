@@ -76,7 +76,8 @@ Readout words                                  512 in consecutive cycles, no wor
 ``sym_ready``, ``grid_avail``, ``grid_valid``  Low from 5 cycles after ``rst_n`` falls
 ``grid_valid`` after a core reset              Low from 5 cycles after ``rst_n`` falls until the
                                                first request accepted after the reset
-``sym_ready`` after a core reset               Low for at least 256 and at most 400 cycles
+``sym_ready`` after a core reset               Low for at least 256 and at most 270 cycles
+                                               after ``rst_n`` rises
 ``sym_ready`` once it has risen                Falls only in the cycle after a beat accepted on
                                                its stream, or within 5 cycles of a core reset
 ``reg_rdata`` while ``reg_ack`` is low         Zero
@@ -239,26 +240,26 @@ Figure                        Run                 Definition
 The table below gives the results of every run on the RTL, built with Verilator 5.046 as the
 sign-off tool builds it (``--timing``, ``--x-initial unique``, ``-O1``) and run on one thread.
 The times are processor seconds of the simulation alone, from the bench check of sign-off run
-S31, three runs at a time.
+S31, two runs at a time.
 
 ==================================  ======  ========  ==============================================
 Run                                 Result  Time (s)  Figures
 ==================================  ======  ========  ==============================================
-``+test=registers``                 pass    2.1       latency 10
-``+test=commit``                    pass    1.0       latency 10
+``+test=registers``                 pass    1.8       latency 10
+``+test=commit``                    pass    0.9       latency 10
 ``+test=errors``                    pass    0.5       latency 10
-``+test=buffers``                   pass    0.9       latency 10
-``+test=core_reset``                pass    3.8       latency 10
-``+test=register_reset``            pass    0.6       latency 10
-``+test=sizes +reg_period_ns=2.5``  pass    6.1       latency 10
-``+test=mapping``                   pass    1.6       latency 10
+``+test=buffers``                   pass    0.6       latency 10
+``+test=core_reset``                pass    3.4       latency 10
+``+test=register_reset``            pass    0.5       latency 10
+``+test=sizes +reg_period_ns=2.5``  pass    5.7       latency 10
+``+test=mapping``                   pass    1.9       latency 10
 ``+test=contention``                pass    1.3       latency 10
-``+test=workload``                  pass    1.8       7,846 and 4,190 subcarriers per 1,000 cycles,
+``+test=workload``                  pass    1.6       7,846 and 4,190 subcarriers per 1,000 cycles,
                                                       latency 10
-``+test=lanes +reg_period_ns=2.5``  pass    2.8       latency 10
+``+test=lanes +reg_period_ns=2.5``  pass    1.7       latency 10
 ==================================  ======  ========  ==============================================
 
-The eleven runs took 22.4 s together in S31. The acknowledge sweeps add 56,300 cycles to the
+The eleven runs took 20.3 s together in S31. The acknowledge sweeps add 56,300 cycles to the
 core reset run, 50,600 of them in its two sweeps of 102 resets each. The sizes run spends most
 of its 134,000 cycles on the 1,700 register accesses of its twiddle regions. Every run of M7's bench also passes with random
 initial values (``+verilator+rand+reset+2``, seeds 1 and 2) when the RTL assertions are
@@ -324,6 +325,11 @@ Bad input                                      Result
                                                after the first (offset 15 of the read of ID)
 One output bit flipped in a tiny 12-point      Stops the buffers run at subcarrier 3137 of
 block of a copy of ``dftp_blocks.vec``         symbol 2 (lane 3, descriptor 5)
+``+test=registers +inject=idle_status``        With 14 expected at rest, stops at the first read
+                                               of GRID_STATUS after the power-up reset, which
+                                               reads 15
+``+test=core_reset +inject=clear_limit``       With a limit of 256 cycles, stops at ``sym_ready``
+                                               still low 257 cycles after the power-up reset
 ``+test=lanes +inject=latency``                With the BLOCK_COUNT read raised 1,300 cycles
                                                after the last sample, stops at lane 0, which
                                                reads 1 instead of 2

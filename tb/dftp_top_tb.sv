@@ -12,7 +12,7 @@ module dftp_top_tb;
   localparam int RESET_MIN    = 4;
   localparam int RESET_GRACE  = 5;
   localparam int CLEAR_MIN    = 256;
-  localparam int CLEAR_MAX    = 400;
+  localparam int CLEAR_MAX    = 270;
   localparam int BROADCAST    = 8;
   localparam int MAX_SAMPLES  = 65536;
 
@@ -642,7 +642,7 @@ module dftp_top_tb;
       if (all_ready) begin
         clearing     = 1'b0;
         clear_cycles = int'(since_rise);
-      end else if (since_rise > CLEAR_MAX) begin
+      end else if (since_rise > (inject == "clear_limit" ? CLEAR_MIN : CLEAR_MAX)) begin
         fail($sformatf("sym_ready still low %0d cycles after the core reset", since_rise));
       end
     end
@@ -1071,8 +1071,8 @@ module dftp_top_tb;
   task automatic check_grid_status_idle(string what);
     logic [31:0] data;
     reg_read(GRID_STATUS_ADDR, data);
-    if (data !== 32'h10 && data !== 32'h11 && data !== 32'h14 && data !== 32'h15)
-      fail($sformatf("%s: read %h, expected each buffer free or filling and all lanes ready", what, data));
+    if (data !== (inject == "idle_status" ? 32'h14 : 32'h15))
+      fail($sformatf("%s: read %h, expected both buffers filling and all lanes ready (15)", what, data));
   endtask
 
   // Status after all traffic has drained
