@@ -360,8 +360,9 @@ Bit 2 of a digit inverted where the        Not observable. Side by side over all
 digit holds (``output_address``, lane 7)   every holding position, no output differs
 Load of ``group[0][4]`` from leg path 1    Not observable. Proved equal to the original at the
 stuck at zero (``engine_gather``, lane 7)  gather's ports, with its sequencer
-``end_ok`` inverted in ``engine_idle``     Observable at ``sym_ready`` by one credit, within
-(lane 2)                                   the specification. Open
+``end_ok`` inverted in ``engine_idle``     Breaks the credit hold rule inside the lane, shown
+(lane 2)                                   side by side. At the ports it moves one credit,
+                                           which the bench cannot judge. Open at the top
 ``masked[1]`` left out of                  Caught by the fifth symbol of the contention run
 ``masked_below[3]`` (``xbar_arbiter``,
 destination 6)
@@ -464,24 +465,54 @@ differ.
 
 The engine idle mutant inverts ``end_ok`` in ``!(end_valid && end_ok)``
 (``dftp_lane_buffer_control.sv``, line 231). The term keeps ``engine_idle`` low in the cycle
-between a good block end and the buffer turning ready. It matters only when a block that
-will be transformed ends while the engine is idle and the other buffer is free, and a
-12-point block follows at once. The design withholds that block's credits from the fifth
-cycle after the end, the mutant from the sixth, so one credit comes back about ten cycles
-early. At a discarded block end the mutant delays a credit by one cycle instead. ``run.sh
---end-ok`` puts a stream channel and a lane beside the same pair with the mutant, and streams
-12-point blocks back to back into an idle lane.
+between a good block end and the buffer turning ready. The mutant drops that cycle and keeps
+``engine_idle`` low for one cycle at a discarded or empty block end instead, which changes the
+credit hold in three sequences.
+
+1. A good block ends while the engine is idle and the other buffer is free, and a 12-point
+   block follows at once. The design withholds the credit of the beat that the lane takes in
+   the sixth cycle after the last sample of the block ahead, the mutant that of the seventh,
+   so one credit comes back about ten cycles early and ``sym_ready`` stays high one cycle
+   longer. Section 10 of the Interface Specification starts the hold a few cycles after the
+   block ahead has ended, so both timings meet it.
+2. An empty or discarded block ends while no transform is running or waiting, and a 12-point
+   block follows at once. The mutant withholds one credit, which the hold condition of
+   section 10 does not allow.
+3. An empty block comes 59 idle cycles after a 12-point block, so that its end reaches the
+   buffer control in the cycle after the done pulse of that block's transform, and a
+   12-point block follows at once. The design withholds two credits of that block and
+   resumes in the fourth cycle after the done pulse, as section 10 states. The mutant resumes
+   in the fifth.
+
+The second and third sequences break a stated rule, but only relative to the beats that the
+lane takes from its queue and to the engine's done pulse. At the top's ports they move one
+credit pulse, and ``sym_ready`` does not differ in these runs. The register port cannot place the done
+pulse to the cycle, so the bench cannot judge either rule, and the first sequence would need
+the start of the hold specified to the cycle.
+
+``run.sh --end-ok`` places a stream channel and a lane beside the same pair with the mutant.
+It streams 12-point blocks back to back into an idle lane and compares the ports, then
+repeats from a core reset each: two 48-point blocks, an empty block and a 12-point block into
+an idle lane, and the same pair 40 to 80 idle cycles after a 12-point block. In both copies
+it checks every cycle in which the lane owes a credit and sends no pulse. Within the two
+cycles before, the lane must be writing a block that will be transformed and has at most 19
+samples to come, and a transform must be running or waiting. At every done pulse that finds
+the lane writing such a block, the pulse in the fourth cycle after it must come. The run
+passes only when the original keeps both rules and the mutant breaks one, and it fails when
+the original is placed in both copies or the mutant in both.
 
 .. code-block:: text
 
    end_ok: sym_credit differs in 2 cycles, first 294; sym_ready differs in 2 cycles, first 297
-   MUTANT_OBSERVABLE end_ok
+   end_ok: original: withheld credits broken in 0 of 281 cycles, resume broken in 0 of 13
+   end_ok: mutant: withheld credits broken in 23 of 303 cycles, resume broken in 1 of 13
+   MUTANT_CAUGHT end_ok: the mutant breaks the credit rule and the original keeps it
 
-The mutant is therefore visible at ``sym_ready``, where a stall for credits ends one cycle
-sooner. The Interface Specification sets no lower bound on when a credit returns, and its
-hold of section 10 starts at a point given per block, not to the cycle, so both lanes meet
-it and no check of the bench can tell them apart. Catching the mutant would need the start
-of the hold specified to the cycle. It is left open.
+Both copies withhold the credits of a 12-point block while it is written behind a running or
+waiting transform, and the stream of the first trial stops for 10 cycles (cycles 297 to 306).
+The check therefore reads the statement of section 10 that 12-point blocks are not held as
+meaning that their last sample is never held back at the port. The mutant stays a survivor of
+the sign-off mutation check, which runs the top's bench.
 
 The arbiter mutant drops ``masked[1]`` from the reduction that forms ``masked_below[3]``
 (``dftp_xbar_arbiter.sv``, line 39) in the arbiter of partition 6. After a grant to lane 0

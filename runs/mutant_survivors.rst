@@ -45,9 +45,19 @@ over all 30 sizes, the gather and symbol-end mutants by k-induction proofs again
 original. Its self-test runs the same checks on observable mutants of the same lines, and all
 four fail.
 
-The engine idle mutant returns one credit of a 12-point block about ten cycles early when it
-follows a block that ends while the engine is idle. It shows at ``sym_ready``, where a stall
-for credits ends one cycle sooner, but the specification allows both timings. It is left open.
+The engine idle mutant drops the cycle in which a good block end keeps ``engine_idle`` low,
+and adds one at an empty or discarded block end. After a good block end in an idle lane it
+starts withholding the credits of a 12-point block that follows at once one beat later, so
+one credit returns about ten cycles early and ``sym_ready`` stays high one cycle longer.
+Section 10 of the Interface Specification now fixes the cycle in which a hold ends, but it
+starts the hold only a few cycles after the block ahead has ended, so this timing is still
+free. At an empty block end the mutant withholds a credit with no transform running or
+waiting, and when that end comes in the cycle after a done pulse it resumes in the fifth
+cycle after the pulse instead of the fourth. Both break section 10, but only relative to the
+lane's queue and the engine's done pulse, which the top's ports do not show to the cycle.
+``tests/mutants/run.sh --end-ok`` now checks both rules on the original and the mutant side
+by side. It passes only when the original keeps them and the mutant breaks one. The mutant
+stays a survivor of the sign-off check.
 
 3. Results
 ==========
@@ -91,3 +101,24 @@ buffers run in M7, where M6 had caught them in the errors run, because the check
 buffers run first. A coverage check of sign-off on the same commit (``--only
 design,coverage``) passes with 1,899 of 1,908 lines and 792 of 799 branches. The gate-level
 runs and the lane's own mutation check were not run.
+
+The side-by-side run of the engine idle mutant against the corrected section 10 takes about
+14 s. It streams 12-point blocks into an idle lane, two 48-point blocks, an empty block and a
+12-point block into an idle lane, and the same pair 40 to 80 idle cycles after a 12-point
+block, each from a core reset.
+
+.. code-block:: text
+
+   end_ok: sym_credit differs in 2 cycles, first 294; sym_ready differs in 2 cycles, first 297
+   end_ok: original: withheld credits broken in 0 of 281 cycles, resume broken in 0 of 13
+   end_ok: mutant: withheld credits broken in 23 of 303 cycles, resume broken in 1 of 13
+   end_ok: mutant: first credit withheld [1814] empty block then a 12-point block, no transform running or waiting
+   end_ok: mutant: first late resume [13206] empty block 59 cycles after a 12-point block, no sym_credit pulse 4 cycles after the done pulse of cycle 13202
+   MUTANT_CAUGHT end_ok: the mutant breaks the credit rule and the original keeps it
+
+With the original in both copies the run reports that the mutant keeps the rule, and with
+the mutant in both that the original breaks it, and both fail. Both copies withhold the
+credits of a 12-point block written behind a running or waiting transform, which section 10
+describes as not held, so the check takes that sentence to mean that the block's last sample
+is never held back. Neither the RTL nor the bench changed, so the sign-off mutation check was
+not repeated.

@@ -4,7 +4,7 @@
 # ----------------------------------------------------------------------------
 # Usage: run.sh               every survivor check, original against mutant
 #        run.sh --self-test   the same checks on observable mutants, which must fail
-#        run.sh --end-ok      where the engine idle mutant shows at the lane and stream ports
+#        run.sh --end-ok      the engine idle mutant against the credit hold rule
 
 set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -120,8 +120,9 @@ run_checks() {
     "$lane/dftp_lane_output_address.sv" "$lane/dftp_lane_size_table.sv" "$build/clock_gate_open.sv"
 }
 
-# The engine idle mutant is observable, so its run reports where and passes
-# nothing. It builds a whole lane twice and stays out of the default run.
+# The engine idle mutant is observable. Its run reports where, and passes only
+# when the original keeps the credit hold rule and the mutant breaks it. It
+# builds a whole lane twice and stays out of the default run.
 if [ "${1:-}" = "--end-ok" ]; then
   work=$build/end_ok
   rm -rf "$work"
@@ -136,7 +137,8 @@ if [ "${1:-}" = "--end-ok" ]; then
   }
   "$work/obj/Vend_ok_tb" > "$work/run.log" 2>&1
   grep -E "^(end_ok|MUTANT)" "$work/run.log"
-  grep -q "^MUTANT_OBSERVABLE end_ok" "$work/run.log"
+  grep -q "^MUTANT_" "$work/run.log" || echo "MUTANT_CHECK_FAIL end_ok: no verdict, see $work/run.log"
+  grep -q "^MUTANT_CAUGHT end_ok" "$work/run.log"
   exit $?
 fi
 
