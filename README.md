@@ -81,9 +81,16 @@ Open, with the runs that show them:
 - Thin margins that have passed only on rebuilds of the same checkout: lane setup +0.4 ps at
   SS (L14, repeated exactly by the rebuild of the seventh pass), top hold +2.6 ps at FF and
   the worst lane input at 79.0 ps against 80 ps (T24).
-- Mutant `end_ok` inverted in `engine_idle` (lane 2) returns one credit about 10 cycles
-  early, which `sym_ready` shows and the specification allows, since the start of its credit
-  hold is not stated to the cycle (`runs/mutant_survivors.rst`).
+- Mutant `end_ok` inverted in `engine_idle` (lane 2) survives the top's mutation check. It
+  breaks the credit hold rule of the Interface Specification, section 10, which
+  `tests/mutants/run.sh --end-ok` judges inside the lane (the original keeps it, the mutant
+  breaks it). At the ports it only moves one `sym_ready` cycle, at the start of a hold, which
+  the specification does not state to the cycle (`runs/mutant_survivors.rst`).
+- Section 10 of the Interface Specification says that blocks of 12 samples are not held, but
+  the lane withholds their credits for about 10 cycles when one follows a block that ends
+  while the engine is idle (side-by-side run of `tests/mutants/end_ok_tb.sv`). A block with
+  a 12-point descriptor and too many samples may stay held until the engine is idle; this
+  was read from the RTL and not simulated.
 - CI passed in 1,123 s (run C3, beside a 6-thread route), 77 s inside the 20-minute aim, and
   took 2,079 s and 2,355 s (C1, C2) on a machine running about twice its core count
   (`runs/ci_time.rst`). The margin is small.
