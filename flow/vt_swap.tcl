@@ -170,13 +170,45 @@ proc clock_sinks {inst} {
   return $sinks
 }
 
+# Clock pins of the flops behind a set of clock sinks, through clock gates
+proc sink_flop_clocks {sinks} {
+  set clocks {}
+  foreach sink $sinks {
+    set cell [get_cells -of_objects [get_pins $sink]]
+    if {[regexp {^ICG} [get_property $cell ref_name]]} {
+      set clocks [concat $clocks [sink_flop_clocks [clock_sinks $cell]]]
+    } elseif {[regexp {^(DFF|SDF)} [get_property $cell ref_name]]} {
+      lappend clocks $sink
+    }
+  }
+  return $clocks
+}
+
+# Setup out of and hold into the flops behind a set of clock sinks
+proc sink_flop_slacks {clocks hold_corner setup_corner} {
+  if {[llength $clocks] == 0} {
+    return {1e6 1e6}
+  }
+  set flops [get_cells -of_objects [get_pins $clocks]]
+  set data [get_pins -of_objects $flops -filter "direction == input && name != CLK && name != SE"]
+  return [list [worst_path_slack max $setup_corner -from [get_pins $clocks]] \
+               [worst_path_slack min $hold_corner -to $data]]
+}
+
 # A lane whose outputs reach the top's flops too early at the fast corner
 # takes its clock later. The buffers on its clock path that feed lane clock
 # pins alone are swapped to slower flavours one step at a time, nearest the
-# lane first. A step is undone when a lane behind the buffer loses the setup
-# margin on its outputs at the slow corner or the hold margin on its inputs,
-# or less where it had less before.
+# lane first, and then the first buffer above them that also clocks other
+# sinks (run T25: u_lane5 shares its leaf with the clock gates of its own
+# crossbar queue). A step is undone when a lane behind the buffer loses the
+# setup margin on its outputs at the slow corner or the hold margin on its
+# inputs, or a flop behind the other sinks the setup margin of the paths it
+# launches or the hold margin of those it captures, or less where it had less
+# before. A step is also undone when the worst setup slack of the whole design
+# falls below the margin, because the port budgets count from the clock pin of
+# a register near the mean arrival, which may sit behind a slowed buffer.
 proc delay_lane_clocks {hold_corner setup_corner hold_margin setup_margin} {
+  set design_floor [expr {min($setup_margin, [worst_path_slack max $setup_corner])}]
   set lane_pins {}
   set floors {}
   foreach lane [get_cells -filter "ref_name == dftp_lane"] {
@@ -199,22 +231,28 @@ proc delay_lane_clocks {hold_corner setup_corner hold_margin setup_margin} {
         break
       }
       set lanes {}
+      set others {}
       foreach sink [clock_sinks $inst] {
-        if {$sink ni $lane_pins} {
-          set lanes {}
-          break
+        if {$sink in $lane_pins} {
+          lappend lanes [get_full_name [get_cells -of_objects [get_pins $sink]]]
+        } else {
+          lappend others $sink
         }
-        lappend lanes [get_full_name [get_cells -of_objects [get_pins $sink]]]
       }
       if {[llength $lanes] == 0} {
         break
       }
-      lappend buffers [list [get_full_name $inst] $lanes]
+      set clocks [sink_flop_clocks $others]
+      lappend buffers [list [get_full_name $inst] $lanes $clocks [sink_flop_slacks $clocks $hold_corner $setup_corner]]
+      if {[llength $others] > 0} {
+        break
+      }
       set pin [get_pins [get_full_name $inst]/A]
     }
     set hold_out [worst_path_slack min $hold_corner -from $clock_pin]
     foreach entry $buffers {
-      lassign $entry name lanes
+      lassign $entry name lanes clocks floors_before
+      lassign $floors_before setup_before hold_before
       while {$hold_out < $hold_margin} {
         set cell [get_property [get_cells $name] ref_name]
         if {![swap_to_slower [get_cells $name]]} {
@@ -230,6 +268,16 @@ proc delay_lane_clocks {hold_corner setup_corner hold_margin setup_margin} {
             set undo 1
             break
           }
+        }
+        lassign [sink_flop_slacks $clocks $hold_corner $setup_corner] setup_flops hold_flops
+        if {!$undo && ($setup_flops < min($setup_margin, $setup_before) || $hold_flops < min($hold_margin, $hold_before))} {
+          puts [format "eco: %s back to %s, other sinks setup out %.1f ps, hold in %.1f ps" $name $cell $setup_flops $hold_flops]
+          set undo 1
+        }
+        set design_setup [worst_path_slack max $setup_corner]
+        if {!$undo && $design_setup < $design_floor} {
+          puts [format "eco: %s back to %s, design setup %.1f ps" $name $cell $design_setup]
+          set undo 1
         }
         if {$undo} {
           replace_cell [get_cells $name] $cell
