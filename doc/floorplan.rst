@@ -299,7 +299,7 @@ the west edge and the grid leaves on the east edge, both level with the spine, w
 port registers are held at the spine's ends. The register port, the clocks, the resets and
 the scan ports enter on the south edge through the channels between the lower lanes.
 
-The placed top of run T17 is shown below, drawn by its picture stage (``make top``). The lanes
+The placed top of run T25 is shown below, drawn by its picture stage (``make top``). The lanes
 appear as outlines, the crossbar fills the middle of the spine, and the port registers stand
 at its two ends.
 

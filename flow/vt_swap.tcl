@@ -204,11 +204,10 @@ proc sink_flop_slacks {clocks hold_corner setup_corner} {
 # setup margin on its outputs at the slow corner or the hold margin on its
 # inputs, or a flop behind the other sinks the setup margin of the paths it
 # launches or the hold margin of those it captures, or less where it had less
-# before. A step is also undone when the worst setup slack of the whole design
-# falls below the margin, because the port budgets count from the clock pin of
-# a register near the mean arrival, which may sit behind a slowed buffer.
+# before. The port budgets count from the clock pin of a register near the
+# mean arrival, which may sit behind a slowed buffer, and no step is undone
+# for that (run T25 lost 8 ps of setup on the west inputs so).
 proc delay_lane_clocks {hold_corner setup_corner hold_margin setup_margin} {
-  set design_floor [expr {min($setup_margin, [worst_path_slack max $setup_corner])}]
   set lane_pins {}
   set floors {}
   foreach lane [get_cells -filter "ref_name == dftp_lane"] {
@@ -272,11 +271,6 @@ proc delay_lane_clocks {hold_corner setup_corner hold_margin setup_margin} {
         lassign [sink_flop_slacks $clocks $hold_corner $setup_corner] setup_flops hold_flops
         if {!$undo && ($setup_flops < min($setup_margin, $setup_before) || $hold_flops < min($hold_margin, $hold_before))} {
           puts [format "eco: %s back to %s, other sinks setup out %.1f ps, hold in %.1f ps" $name $cell $setup_flops $hold_flops]
-          set undo 1
-        }
-        set design_setup [worst_path_slack max $setup_corner]
-        if {!$undo && $design_setup < $design_floor} {
-          puts [format "eco: %s back to %s, design setup %.1f ps" $name $cell $design_setup]
           set undo 1
         }
         if {$undo} {

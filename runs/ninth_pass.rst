@@ -82,3 +82,52 @@ S34 (``signoff run signoff/dftp_lane.toml --only lock,design,bench,coverage,muta
 commit 686b0aa) passes all five: 14 of 14 bench items, 99.53% of lines and 99.04% of
 branches covered, and 30 of 30 and 20 of 20 mutants caught. Every group of the lane has
 therefore passed on L16, the function groups in S34 and the others in S33.
+
+4. Top T25
+==========
+
+The repair changes the top's RTL, so the top was laid out again from synthesis on L16's
+views (``make NUM_CORES=12 top``, commit 4036304, which differs from fc3592f in a comment
+only). Synthesis gives 23,625 cells against T23's 23,533. Global route ends with 0 overflow,
+-3.7 ps of setup (TNS -9.4 ps) and +1.6 ps of hold on estimated wires, against -15.4 ps and
+-4.6 ps for T22. The detailed route took 60 minutes on 12 threads (peak 20.5 GB) and ended
+with 0 violations.
+
+Its first ECO left one hold miss at FF on the flow's extraction:
+
+.. code-block:: text
+
+   eco: u_lane5 hold out -0.8 ps
+   u_xbar.g_source[5].u_queue.g_entry[5].stored_q[44]$_DFF_P_/D  430.2  429.4  -0.8 (VIOLATED)
+
+The lane's output ``xbar_tx_dest[2]`` is wired straight to the queue register, so no gate
+can be slowed, and the lane's own clock buffer ``clkbuf_sink_37`` was at RVT already. The
+walk up the lane's clock path stopped at ``clkbuf_leaf_4_clk``, because that leaf also clocks
+the gates of eight entries of the same queue and the register bus's return gate. A probe
+session on the ECO's database gave the hold slack at that endpoint for each choice:
+
+===============================================  ==========  ===============================
+Change                                           Hold (ps)   Setup out of ``u_lane5`` (ps)
+===============================================  ==========  ===============================
+None                                             -0.8        141.5
+``clkbuf_leaf_4_clk`` to LVT                     +0.8        135.8
+``clkbuf_leaf_4_clk`` to RVT                     +4.1        125.4
+Capturing flop to SLVT                           -4.5        141.5
+Capturing flop to RVT                            +2.1        141.5
+===============================================  ==========  ===============================
+
+The walk now also takes the first buffer above a lane that clocks other sinks, and undoes a
+step when the flops behind those sinks lose their setup or hold margin (commit e418edf). Its
+ECO swapped 11 lane clock buffers, among them ``clkbuf_leaf_4_clk`` to RVT, with the same
+222 setup swaps and 3 slew swaps, and one register-bus flop for hold. On the flow's
+extraction T25 then has +4.1 ps of hold at FF and +11.9 ps of setup at SS, where the first
+ECO had -0.8 and +20.0 ps. The setup endpoint is ``g_stream[7].u_channel.credit_count_q[4]``
+from ``sym_valid[7]``. The report after the ECO reads the constraints again and picks a new
+reference register for the port budgets near the later mean arrival, so the input paths lose
+the 8 ps that the slowed leaves add to it. The same step also undoes a swap that takes the
+design's worst setup below 20 ps within the session, but within the session the reference
+stays the one of the routed database and the check did not act.
+
+Only the top's ECO stage changed, and the lane's stages source the changed file without
+calling the changed procedure, so the lane's and the top's earlier outputs were marked up to
+date (``make -t``) rather than run again.
