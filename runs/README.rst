@@ -124,6 +124,14 @@ GB4   2026-12-25  top    bench (15)  --        --      --         --        --  
 L15a  2026-12-25  lane   ECO placed  -114.5    --      -6.6 (16)  --        --     --        uncommitted  lane_gain_eco.rst
 L15   2026-12-25  lane   ECO gl. rt. -41.6     --      -24.0 (16) 0         --     --        4780337      lane_gain_eco.rst
 S30   2026-12-25  lane   frozen      --        --      --         --        --     --        027e814      lane_gain_eco.rst
+L16   2026-12-25  lane   GDS (12)    +0.4      --      +4.6       0         0      --        55a4695      ninth_pass.rst
+S31   2026-12-25  top    bench       --        --      --         --        --     --        686b0aa      ninth_pass.rst
+S32   2026-12-25  top    bench (15)  --        --      --         --        --     --        686b0aa      ninth_pass.rst
+S33   2026-12-25  lane   sign-off    +0.4      0       +4.6       --        0      --        fc3592f      ninth_pass.rst
+S34   2026-12-25  lane   function    --        --      --         --        --     --        686b0aa      ninth_pass.rst
+T25   2026-12-25  top    GDS (12)    +11.9     0       +4.1       0         0      234,850   a843e70      ninth_pass.rst
+S35   2026-12-25  top    sign-off    +2.5      0       +5.9       --        0      --        e418edf      ninth_pass.rst
+F11   2026-12-25  both   flat        +0.4      0       +4.1       --        --     --        e418edf      ninth_pass.rst
 ====  ==========  =====  ==========  ========  ======  =========  ========  =====  ========  ===========  ==========================
 
 (1) Global routing without the clock net, which has no tree yet.

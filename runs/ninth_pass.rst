@@ -117,17 +117,101 @@ Capturing flop to RVT                            +2.1        141.5
 ===============================================  ==========  ===============================
 
 The walk now also takes the first buffer above a lane that clocks other sinks, and undoes a
-step when the flops behind those sinks lose their setup or hold margin (commit e418edf). Its
-ECO swapped 11 lane clock buffers, among them ``clkbuf_leaf_4_clk`` to RVT, with the same
-222 setup swaps and 3 slew swaps, and one register-bus flop for hold. On the flow's
-extraction T25 then has +4.1 ps of hold at FF and +11.9 ps of setup at SS, where the first
-ECO had -0.8 and +20.0 ps. The setup endpoint is ``g_stream[7].u_channel.credit_count_q[4]``
-from ``sym_valid[7]``. The report after the ECO reads the constraints again and picks a new
-reference register for the port budgets near the later mean arrival, so the input paths lose
-the 8 ps that the slowed leaves add to it. The same step also undoes a swap that takes the
-design's worst setup below 20 ps within the session, but within the session the reference
-stays the one of the routed database and the check did not act.
+step when the flops behind those sinks lose their setup or hold margin (commits e418edf and
+a843e70). Its ECO swapped 11 lane clock buffers, among them ``clkbuf_leaf_4_clk`` to RVT,
+with the same 222 setup swaps and 3 slew swaps, and one register-bus flop for hold. On the
+flow's extraction T25 then has +4.1 ps of hold at FF and +11.9 ps of setup at SS, where the
+first ECO had -0.8 and +20.0 ps. The setup endpoint is
+``g_stream[7].u_channel.credit_count_q[4]`` from ``sym_valid[7]``. The port budgets count
+from the clock pin of a register near the mean arrival, which in the ECO's session is
+``u_xbar.g_source[5].u_queue.g_entry[1].stored_q[14]``, behind a gate on
+``clkbuf_leaf_4_clk``. Slowing that leaf therefore moved the reference, and every west input
+path with it, 8 ps later. Commit e418edf also undid a step that took the design's worst setup
+below 20 ps, but its slack query returned the worst path of the first path group only (the
+scan path delays, +508.7 ps), so it never acted, and a843e70 removed it. Both commits give
+the same database.
 
 Only the top's ECO stage changed, and the lane's stages source the changed file without
 calling the changed procedure, so the lane's and the top's earlier outputs were marked up to
 date (``make -t``) rather than run again.
+
+5. Top Sign-off S35
+===================
+
+S35 (``signoff run signoff/dftp_top.toml -j 10 --record``, commit e418edf, on T25 and L16)
+ran every group on the one database, ended with DRC after 3,576 s, and failed only the
+levels check, which reads the lane's report and found S33's FAIL:
+
+.. code-block:: text
+
+   PASS  slack        30 of 30 items passed, 490 s
+   PASS  mutants      2 of 2 items passed, 1558 s
+   PASS  drc          3 of 3 items passed, 3576 s
+   FAIL  levels       0 of 1 items passed, 0 s
+         fail dftp_lane: build/signoff/dftp_lane/report.json says FAIL
+   SIGNOFF FAIL dftp_top (not signed off): 28 passed; failed: levels
+
+The table below compares it with S27 on T24.
+
+==============================  ===================  ===================
+Figure                          S27 (T24)            S35 (T25)
+==============================  ===================  ===================
+Setup at SS, TT, FF (ps)        +23.6, +126.2,       +2.5, +123.1,
+                                +161.1               +163.8
+Hold at SS, TT, FF (ps)         +21.5, +13.0, +2.6   +27.1, +16.3, +5.9
+Worst lane input slew at SS     79.0 of 80 ps        77.9 of 80 ps
+IR drop VDD, VSS (of 2.0%)      1.41%, 1.34%         1.41%, 1.34%
+DRC, LVS                        pass, pass           pass, pass
+Power at TT (mW)                690.0                690.1
+Mutants, all and control        27 of 30, 16 of 20   28 of 30, 17 of 20
+Coverage, lines and branches    --                   99.53%, 99.13%
+==============================  ===================  ===================
+
+The worst setup path is the one of section 4, ``sym_valid[7]`` to
+``g_stream[7].u_channel.credit_count_q[4]``. Sign-off takes its port reference from
+``u_xbar.g_source[3].u_queue.second_word_q[40]``, later again than the flow's, which leaves
++2.5 ps of the flow's +11.9 ps. The path passes three hold buffers that the tree stage put on
+the input for its zero minimum input delay.
+
+6. Flat Timing F11, Targets and Simulations
+===========================================
+
+F11 (``make flat NUM_CORES=8`` on S33's and S35's netlists and SPEF) passes at both corners:
+
+.. code-block:: text
+
+   ok   setup worst 0.4 ps, total 0.0 ps
+   ok   hold worst 20.6 ps, total 0.0 ps
+        setup across lanes 39.2 ps, g_stream[7].u_channel.lane_data_q[25]$_DFF_P_/QN (top) to u_lane7/sym_data_q[25]$_DFF_P_/D (u_lane7)
+   flat_timing SS: all passed
+   ok   hold worst 4.1 ps, total 0.0 ps
+        hold across lanes 8.5 ps, u_lane5/u_mapper.tx_dest[2]$_DFF_P_/QN (u_lane5) to u_xbar.g_source[5].u_queue.g_entry[5].stored_q[44]$_DFF_P_/D (top)
+   flat_timing FF: all passed
+
+The path that missed hold in T25's first ECO reads +8.5 ps in flat timing against +4.1 ps
+on the lane's model. ``make targets`` passes on L16 and T25 (lane 57.9% and 6.5% SLVT; top
+aspect ratio 2.11, channels 11.484 to 11.532 um, 12.9% SLVT of 37,307 cells). On T25's
+netlists ``make scan`` passes through every chain (9,582 lane flops, 85,110 with the top),
+and ``make latency`` (scatter 5 cycles, 960-point transform 1,405 cycles) and ``make resetx``
+pass on the RTL of commit e418edf.
+
+7. Documents
+============
+
+The Interface and Block Specifications were corrected where they left the design's behaviour
+open or stated it wrongly: the grid buffer states at rest, the comb condition of the fill
+rule, the EXPONENT reset, ``reg_rdata`` during a write's acknowledge, stopping ``reg_clk``, an
+aborted unicast twiddle write, ENGINE_BUSY and BLOCK_COUNT, the cycle at which held credits
+resume, the length of the grid clear and the duration of a register access. The restart gap
+of a held block follows from the credit rule as 21 cycles (``doc/tables/fill_limits.py``,
+whose tables in the Block Specification were generated again). The bench now holds
+GRID_STATUS at rest and the grid clear to the corrected text (S31). The engine idle mutant,
+which survives the top's mutation check, now fails the stated credit hold rule in its
+side-by-side check (``tests/mutants/run.sh --end-ok``).
+
+8. Not Run
+==========
+
+No whole sign-off run of the top has ended in SIGNOFF PASS on T25: S35 passed every group
+but levels. The hand-off views (``make handoff``) were not written from T25. The gain ECO's
+lane, its top ECO and their sign-off were not run in this pass.

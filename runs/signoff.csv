@@ -17,16 +17,16 @@ dftp_lane,wire_length_um,416571
 dftp_top,bench_full_load_sc_per_kcycle,4190
 dftp_top,bench_grid_sc_per_kcycle,7846
 dftp_top,bench_readout_latency_cycles,10
-dftp_top,cell_area_um2,6139.57
+dftp_top,cell_area_um2,6106.07
 dftp_top,core_area_um2,35041.7
 dftp_top,die_area_um2,284882
 dftp_top,excepted_endpoints,295
 dftp_top,exceptions,14
-dftp_top,hold_slack_ns,0.002635
+dftp_top,hold_slack_ns,0.005935
 dftp_top,max_delays_ns,10.8138
 dftp_top,period_ns,0.8138
-dftp_top,power_mw,690.049
-dftp_top,setup_slack_ns,0.023593
-dftp_top,synth_cells,23533
-dftp_top,timed_endpoints,36814
-dftp_top,wire_length_um,816689
+dftp_top,power_mw,690.085
+dftp_top,setup_slack_ns,0.002549
+dftp_top,synth_cells,23617
+dftp_top,timed_endpoints,36818
+dftp_top,wire_length_um,798513

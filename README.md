@@ -10,23 +10,24 @@ and a register port on its own 100 MHz clock.
 
 ![Assembled top GDS: eight lanes in two rows facing the spine, M1 to M5; the SRAMs are the empty rectangles](doc/images/dftp_top_gds.png)
 
-**Status: frozen design signed off at both levels; the gain ECO is in progress.** The lane
-signs off on run L14 (`runs/fifth_pass.rst`): sign-off runs S20 and S25 end SIGNOFF PASS with
-27 items passed (setup +0.4 ps at SS, hold +4.6 ps at FF). The top signs off on run T24
-(`runs/eighth_pass.rst`): sign-off S27, every group on the one database of commit 7072346,
-ends SIGNOFF PASS with 29 items passed (setup +23.6 ps at SS, hold +2.6 ps at FF, DRC and LVS
-clean, IR drop 1.41% of its 2.0% share). T24 is T23's route with a hold repair that aims 4 ps
-above zero, because the lanes' models give their clock pins as lumped capacitances and hid a
-hold miss of 1.5 ps that flat timing F9 found. Flat timing F10 across both levels then passes
-at SS and FF (hold +1.6 ps at FF), and `signoff/pending` is empty. The bench gained the
-survivor checks after S27 and S25, and the function groups of both levels pass on the new
-bench (S28, S29). The per-user gain ECO (`doc/eco.rst`,
-patches in `eco/`) is specified, reviewed and passes the bench on its RTL; its physical ECO
-is scripted to global route, and its detailed route, timing closure and sign-off are open.
+**Status: the frozen design passes every sign-off check at both levels; the gain ECO is in
+progress.** The register port now keeps the completion of an access that the core half has
+acknowledged across a core reset (commit fc3592f), so the top was laid out again as run T25
+(`runs/ninth_pass.rst`). The lane's run L16 rebuilds L14 with the same results, and its
+sign-off S36 (commit a843e70) ends SIGNOFF PASS with 28 items passed (setup +0.4 ps at SS,
+hold +4.6 ps at FF). The top's sign-off S35, every group on T25's database (commit e418edf),
+passed 28 items (setup +2.5 ps at SS, hold +5.9 ps at FF, DRC and LVS clean, IR drop 1.41%
+of its 2.0% share) and failed only the levels check, because it read the lane's report of
+S33, whose function groups had run before the bench's register reset run was repaired. The
+levels check alone then passes on S36 (S37). A whole top run after S36 has not ended in this
+pass. Flat timing F11 across both levels passes at SS and FF (hold +4.1 ps at FF), and
+`signoff/pending` is empty. The per-user gain ECO (`doc/eco.rst`, patches in `eco/`) is
+specified, reviewed and passes the bench on its RTL; its physical ECO is scripted to global
+route, and its detailed route, timing closure and sign-off are open.
 
-**RTL freeze: commit fb65ce9.** The top's logic is that of commit c0ced1d and the lane's that
-of commit 1560b5c; fb65ce9 only holds two assertions of the engine until a reset has been
-seen. Runs L8 and T7 are synthesized from fb65ce9. The die of the lane, at the outline that
+**RTL freeze: commit fb65ce9.** The lane's logic is that of commit 1560b5c; fb65ce9 only
+holds two assertions of the engine until a reset has been seen. The top's logic is that of
+commit c0ced1d with the register port's completion flag of commit fc3592f. Runs L8 and T7 are synthesized from fb65ce9. The die of the lane, at the outline that
 54% utilization of its synthesized cells and macros gives, is 180.036 x 158.760 um
 (28,583 um2, core 175.716 x 154.440 um). The top's die is 774.684 x 367.740 um
 (284,882 um2). The synthesis of run R3, which keeps every register, adds cells, so at 54%
@@ -37,50 +38,54 @@ gives them 57.9% (run L14, 52 to 60% allowed).
 ## Targets and results
 
 The targets of the specification are listed below with the measured results. The lane's
-figures come from its sign-off runs S20 and S25 on run L14 (extracted parasitics, SS 0.63 V
-100 C, TT and FF, 5% OCV, 25 ps setup and 8 ps hold uncertainty), and the top's from its
-sign-off S27 on run T24 (commit 7072346). The runs are described in `runs/`.
+figures come from its sign-off runs S20 and S33 on runs L14 and L16, which give the same
+database (extracted parasitics, SS 0.63 V 100 C, TT and FF, 5% OCV, 25 ps setup and 8 ps hold
+uncertainty), and the top's from its sign-off S35 on run T25 (commit e418edf). The runs are
+described in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, lane | slack >= 0 | +0.4 ps at SS, +123.0 ps at TT, +166.5 ps at FF | S20 |
-| Hold, lane, SS and FF | slack >= 0 | +19.0 ps at SS, +4.6 ps at FF | S20 |
-| Setup, top | slack >= 0 | +23.6 ps at SS, +126.2 ps at TT, +161.1 ps at FF | S27 |
-| Hold, top, SS and FF | slack >= 0 | +21.5 ps at SS, +2.6 ps at FF | S27 |
-| Setup and hold, flat across both levels | slack >= 0 | setup +0.4 ps at SS; hold +20.1 ps at SS, +1.6 ps at FF | F10 |
-| Core clock `clk` | 0.8138 ns | met at both levels | S25, S27 |
-| SLVT share of cells | at most 35% | lane 6.5% routed, top 12.4% routed | `check_targets.tcl` on L14 and T24 |
-| Lane utilization | 54% | 57.9% at the held outline (52 to 60% allowed) | `check_targets.tcl` on L14 |
-| Top channels between lanes | at most 12 um | 11.484 to 11.532 um | `check_targets.tcl` on T24 |
-| Top aspect ratio | about 2 | 2.11 | `check_targets.tcl` on T24 |
-| Static IR drop (top 2.0%, lane 1.0%) | at most 3% | lane 0.60% VDD; top 1.41% VDD, 1.34% VSS of its 2.0% share; 2.01% for both levels | S20, S27 |
+| Setup, lane | slack >= 0 | +0.4 ps at SS, +123.0 ps at TT, +166.5 ps at FF | S20, S33 |
+| Hold, lane, SS and FF | slack >= 0 | +19.0 ps at SS, +4.6 ps at FF | S20, S33 |
+| Setup, top | slack >= 0 | +2.5 ps at SS, +123.1 ps at TT, +163.8 ps at FF | S35 |
+| Hold, top, SS and FF | slack >= 0 | +27.1 ps at SS, +5.9 ps at FF | S35 |
+| Setup and hold, flat across both levels | slack >= 0 | setup +0.4 ps at SS; hold +20.6 ps at SS, +4.1 ps at FF | F11 |
+| Core clock `clk` | 0.8138 ns | met at both levels | S33, S35 |
+| SLVT share of cells | at most 35% | lane 6.5% routed, top 12.9% routed | `check_targets.tcl` on L16 and T25 |
+| Lane utilization | 54% | 57.9% at the held outline (52 to 60% allowed) | `check_targets.tcl` on L16 |
+| Top channels between lanes | at most 12 um | 11.484 to 11.532 um | `check_targets.tcl` on T25 |
+| Top aspect ratio | about 2 | 2.11 | `check_targets.tcl` on T25 |
+| Static IR drop (top 2.0%, lane 1.0%) | at most 3% | lane 0.60% VDD; top 1.41% VDD, 1.34% VSS of its 2.0% share; 2.01% for both levels | S33, S35 |
 | Scatter latency | at most 8 cycles | 5 cycles | `tests/latency` |
 | Readout latency, `ifft_req` to first word | at most 11 cycles | 10 cycles | bench, every run |
 | Grid readout rate | at least 7,467 subcarriers per 1,000 cycles | 7,846 with comb-1 users | bench `+test=workload` |
 | 960-point transform, last sample to done | at most 1,500 cycles | 1,405 cycles | `tests/latency` |
-| Cells, lane | plan 27,000, limit 81,000 | 63,690 at synthesis, 69,323 routed | S20, `check_targets.tcl` on L14 |
-| Cells, top's own logic | plan 16,000, limit 48,000 | 37,350 routed, lanes aside | `check_targets.tcl` on T24 |
+| Cells, lane | plan 27,000, limit 81,000 | 63,690 at synthesis, 69,323 routed | S33, `check_targets.tcl` on L16 |
+| Cells, top's own logic | plan 16,000, limit 48,000 | 23,617 at synthesis, 37,307 routed, lanes aside | S35, `check_targets.tcl` on T25 |
 
 The lane's clock tree has a mean insertion delay of 246.9 ps at SS on extracted wires over
 its 9,582 flops (201.0 to 278.5 ps, the six early flops at the low end), measured by
 `scripts/clock_report.tcl`, and 36.2 ps of clock slew at TT (S20). The top's tree reaches the
 lanes' clock pins at 305.6 to 389.9 ps at SS and its own flops at a mean of 628.1 ps (546.5
 to 703.4 ps) on the flow's extraction of T19, not measured again since. The lane draws 83.8 mW on the workload at TT,
-60.2 mW of it in its SRAMs, and the top 690.0 mW (S27). The scan shift simulation passes
-through all eight chains of the lane of L14 (9,582 flops) and of the top of T24 with the lane's
-netlist (85,109 flops). The bench covers 99.5% of the RTL's lines and 99.1% of its branches.
-The mutation checks pass at both levels (lane 100% and 100% in S25; top 27 of 30 and 16 of 20
-in S27, and 28 of 30 and 17 of 20 on the merged bench in S28). Of the top's survivors, four
-are shown invisible at the ports by `make survivors` (side-by-side runs and proofs in
-`tests/mutants/`), and one is open (below).
+60.2 mW of it in its SRAMs, and the top 690.1 mW (S35). The scan shift simulation passes
+through all eight chains of the lane of L16 (9,582 flops) and of the top of T25 with the lane's
+netlist (85,110 flops). The bench covers 99.5% of the RTL's lines and 99.1% of its branches.
+The mutation checks pass at both levels (lane 100% and 100% in S34; top 28 of 30 and 17 of 20
+in S35). Of the top's survivors, four are shown invisible at the ports by `make survivors`
+(side-by-side runs and proofs in `tests/mutants/`), and one is open (below).
 
 Open, with the runs that show them:
 
-- Neither level has had one whole sign-off run on the merged bench: the function groups
-  passed on it in S28 and S29, the other groups in S25 and S27.
-- Thin margins that have passed only on rebuilds of the same checkout: lane setup +0.4 ps at
-  SS (L14, repeated exactly by the rebuild of the seventh pass), top hold +2.6 ps at FF and
-  the worst lane input at 79.0 ps against 80 ps (T24).
+- The top has no whole sign-off run that ends in SIGNOFF PASS on T25: S35 failed only the
+  levels check on the lane's earlier report, which S37 passes on S36.
+- Thin margins: lane setup +0.4 ps at SS (L14, repeated exactly by L16), top setup +2.5 ps at
+  SS on the input `sym_valid[7]`, whose port reference in sign-off sits later than in the
+  flow (T25, `runs/ninth_pass.rst`, section 5), and the worst lane input slew at 77.9 ps
+  against 80 ps.
+- The top ECO's lane clock walk (`flow/vt_swap.tcl`) reads the worst slack of one path group
+  only where a lane's paths fall into several, so its checks of a lane's setup and hold can
+  miss a path of another group. Read from the script, not shown on a run.
 - Mutant `end_ok` inverted in `engine_idle` (lane 2) survives the top's mutation check. It
   breaks the credit hold rule of the Interface Specification, section 10, which
   `tests/mutants/run.sh --end-ok` judges inside the lane (the original keeps it, the mutant
@@ -103,7 +108,9 @@ Open, with the runs that show them:
   (L15) stopped on DRT-1231 at a frozen pin; on global-route wires it read -41.6 ps of setup
   at `tx_word[19]` and -17.9 ps of hold on a new scan link. The routed ECO lane, its
   sign-off (`signoff/dftp_lane_eco.toml`), the top's ECO (`make top-eco`,
-  `signoff/dftp_top_eco.toml`), the ECO's hand-off views and flat timing are not done.
+  `signoff/dftp_top_eco.toml`), the ECO's hand-off views and flat timing are not done, so
+  the top of T25 has no sign-off in the gain ECO's configuration. The hand-off views of the
+  frozen design (`make handoff`) have not been written from T25.
 - Release 1.0 (`make signoff` from a clean checkout with the ECO) has not been run.
 
 ## Test
@@ -164,7 +171,9 @@ Every result is rebuilt from the committed files by `make`. The thread count is 
 The top is built after the lane, because it reads the lane's LEF and Liberty views.
 Detailed routing of the lane took 33 minutes on 8 threads (L14), and that of the top 64
 minutes on 12 threads (T21). On the machine of runs T23 and T24 they took 74 and 146 minutes,
-and the top's full sign-off S27 177 minutes on 8 threads.
+and the top's full sign-off S27 177 minutes on 8 threads. On the machine of runs L16 and T25
+(15 cores) they took 47 minutes on 8 threads and 60 minutes on 12, and the top's sign-off S35
+took 60 minutes on 10 jobs, nearly all of it in DRC.
 
 ## Layout
 
