@@ -132,6 +132,8 @@ S34   2026-12-25  lane   function    --        --      --         --        --  
 T25   2026-12-25  top    GDS (12)    +11.9     0       +4.1       0         0      234,850   a843e70      ninth_pass.rst
 S35   2026-12-25  top    sign-off    +2.5      0       +5.9       --        0      --        e418edf      ninth_pass.rst
 F11   2026-12-25  both   flat        +0.4      0       +4.1       --        --     --        e418edf      ninth_pass.rst
+S36   2026-12-25  lane   sign-off    +0.4      0       +4.6       --        0      --        a843e70      ninth_pass.rst
+S37   2026-12-25  top    levels      --        --      --         --        --     --        a843e70      ninth_pass.rst
 ====  ==========  =====  ==========  ========  ======  =========  ========  =====  ========  ===========  ==========================
 
 (1) Global routing without the clock net, which has no tree yet.

@@ -83,6 +83,10 @@ commit 686b0aa) passes all five: 14 of 14 bench items, 99.53% of lines and 99.04
 branches covered, and 30 of 30 and 20 of 20 mutants caught. Every group of the lane has
 therefore passed on L16, the function groups in S34 and the others in S33.
 
+S36 (``signoff run signoff/dftp_lane.toml -j 10 --record``, commit a843e70) then ran every
+group on L16 with the current bench and ended SIGNOFF PASS with 28 items passed in 28 minutes,
+with S33's figures, 30 of 30 and 20 of 20 mutants, and ``runs/signoff.csv`` unchanged.
+
 4. Top T25
 ==========
 
@@ -209,9 +213,13 @@ GRID_STATUS at rest and the grid clear to the corrected text (S31). The engine i
 which survives the top's mutation check, now fails the stated credit hold rule in its
 side-by-side check (``tests/mutants/run.sh --end-ok``).
 
+S37 (``signoff run signoff/dftp_top.toml --only levels``) passes the levels check on S36's
+report.
+
 8. Not Run
 ==========
 
 No whole sign-off run of the top has ended in SIGNOFF PASS on T25: S35 passed every group
-but levels. The hand-off views (``make handoff``) were not written from T25. The gain ECO's
-lane, its top ECO and their sign-off were not run in this pass.
+but levels, and S37 passed levels alone. The hand-off views (``make handoff``) were not
+written from T25. The gain ECO's lane, its top ECO and their sign-off were not run in this
+pass.
