@@ -23,13 +23,15 @@ gds   = "$eco_build/6_final.gds"
 
 # The ECO changes the logic and places new cells among the frozen ones, so
 # only the ports, pins, outline and clock tree are held. The tree gains the
-# new flops as sinks and loses the 32 flops of scaled.
+# new flops as sinks, and leaf buffers of their own for the ungated ones, and
+# loses the 32 flops of scaled.
 [frozen]
 start  = "build/dftp_lane/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree"]
 except = ["u_registers.stage_gain*", "u_registers.g_descriptor*gain*", "u_buffer_control.g_context*gain*",
-          "u_mapper.block_gain*", "u_mapper.shifted_gain*", "u_mapper.g_gain*", "u_mapper.scaled*"]
-reason = "the gain registers join the clock tree and the scaled register leaves it"
+          "u_mapper.block_gain*", "u_mapper.shifted_gain*", "u_mapper.g_gain*", "u_mapper.scaled*",
+          "eco_gain_leaf*"]
+reason = "the gain registers join the clock tree and the scaled register leaves it, and new leaf buffers under the mapper's branch clock the ungated gain flops (Design Review, section 5, finding 2)"
 
 # At most 3% of the frozen lane's 69,323 cells may move
 [[goal]]

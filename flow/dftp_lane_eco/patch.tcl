@@ -444,30 +444,131 @@ foreach inst [$block getInsts] {
 close $spacer_file
 puts "patch: $spacers filler and decap cells removed"
 
-# Every other cell is locked while the new ones are legalized, so that only
-# they move, and set back to its own status after.
-set status [dict create]
+# Every other cell is locked while the given ones are legalized from their
+# start points, so that only they move, and set back to its own status after.
+proc legalize_only {insts points} {
+  global block
+  set free [dict create]
+  foreach inst $insts {
+    dict set free [$inst getName] {}
+  }
+  set status [dict create]
+  foreach inst [$block getInsts] {
+    if {![dict exists $free [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      dict set status [$inst getName] PLACED
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  foreach inst $insts {
+    lassign [dict get $points [$inst getName]] x y
+    set master [$inst getMaster]
+    $inst setLocation [expr {int($x - [$master getWidth] / 2)}] [expr {int($y - [$master getHeight] / 2)}]
+    $inst setPlacementStatus PLACED
+  }
+  detailed_placement
+  dict for {name state} $status {
+    [$block findInst $name] setPlacementStatus $state
+  }
+  check_placement -verbose
+}
+
+# The ungated new flops (the mapper's gain, product and carry registers) get
+# leaf buffers of their own. Every frozen leaf beside them already holds the
+# 24 flops of a tree cluster, and with the new flops added to them the
+# product registers were clocked late against the tx_word leaves that
+# capture their paths. The flops are split across the longer side of their
+# box into groups of at most a given size, as even as the count allows.
+proc cluster {flops points size} {
+  set count [llength $flops]
+  set parts [expr {($count + $size - 1) / $size}]
+  if {$parts <= 1} {
+    return [list $flops]
+  }
+  set xs {}
+  set ys {}
+  foreach inst $flops {
+    lassign [dict get $points [$inst getName]] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set keyed {}
+  foreach inst $flops {
+    lappend keyed [list [lindex [dict get $points [$inst getName]] $axis] $inst]
+  }
+  set sorted {}
+  foreach entry [lsort -real -index 0 $keyed] {
+    lappend sorted [lindex $entry 1]
+  }
+  set cut [expr {$count * ($parts / 2) / $parts}]
+  return [concat [cluster [lrange $sorted 0 [expr {$cut - 1}]] $points $size] \
+                 [cluster [lrange $sorted $cut end] $points $size]]
+}
+
+# The new leaves hang from the mapper's branch, the net that drives most of
+# the leaves of tx_word, so that the product paths into tx_word share their
+# clock down to the branch buffer. A leaf on the next branch cost the low
+# carry flops 9 ps of reconvergence credit (run L17a).
+set branch_count [dict create]
 foreach inst [$block getInsts] {
-  if {[dict exists $new_names [$inst getName]]} {
-    continue
-  }
-  set state [$inst getPlacementStatus]
-  if {$state eq "PLACED"} {
-    dict set status [$inst getName] $state
-    $inst setPlacementStatus LOCKED
+  if {[string match u_mapper.tx_word* [$inst getName]]} {
+    set leaf [[[$inst findITerm CLK] getNet] getFirstOutput]
+    dict incr branch_count [[[$leaf getInst] findITerm A] getNet]
   }
 }
-foreach inst $added {
-  lassign [dict get $position [$inst getName]] x y
-  set master [$inst getMaster]
-  $inst setLocation [expr {int($x - [$master getWidth] / 2)}] [expr {int($y - [$master getHeight] / 2)}]
-  $inst setPlacementStatus PLACED
+set branch ""
+dict for {net count} $branch_count {
+  if {$branch eq "" || $count > [dict get $branch_count $branch]} {
+    set branch $net
+  }
 }
-detailed_placement
-dict for {name state} $status {
-  [$block findInst $name] setPlacementStatus $state
+if {$branch eq ""} {
+  error "patch: no clock branch found for tx_word"
 }
-check_placement -verbose
+
+# The groups hold at most 24 flops, as the tree's clusters do. Each leaf
+# takes the master of the branch buffer (BUFx12), one size up from the
+# tree's leaves, because it sits at the far end of the branch net with 22 or
+# 23 flops, while the tx_word leaves carry 16 to 24. Buffers with a larger
+# input (BUFx12f, BUFx16f) made the whole branch 1.5 ps slower.
+set leaf_master [[[$branch getFirstOutput] getInst] getMaster]
+set ungated_flops {}
+foreach inst $new_flops {
+  if {[string match port:* [dict get $clock_of [$inst getName]]]} {
+    lappend ungated_flops $inst
+  }
+}
+set leaf_buffers {}
+set groups {}
+if {[llength $ungated_flops] > 0} {
+  set groups [cluster $ungated_flops $position 24]
+}
+foreach group $groups {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach inst $group {
+    lassign [dict get $position [$inst getName]] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set index [llength $leaf_buffers]
+  set buffer [odb::dbInst_create $block $leaf_master eco_gain_leaf_$index]
+  set net [odb::dbNet_create $block eco_gain_leaf_${index}_clk]
+  $net setSigType CLOCK
+  connect [$buffer findITerm A] $branch
+  connect [$buffer findITerm Y] $net
+  foreach inst $group {
+    connect [$inst findITerm CLK] $net
+  }
+  lappend leaf_buffers $buffer
+  dict set position [$buffer getName] [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
+  puts "patch: eco_gain_leaf_$index clocks [llength $group] flops from [$branch getName]"
+}
+
+# The leaf buffers are legalized with the new cells, so that they find
+# sites among their flops. Placed after them, they landed up to 9 um away.
+legalize_only [concat $added $leaf_buffers] $position
 
 set distance 0.0
 foreach inst $added {
@@ -481,8 +582,7 @@ puts [format "patch: %d new cells placed, largest shift from start %.1f um" [lle
 # Clock and scan enable of the new flops
 # ----------------------------------------------------------------------------
 
-# Each new flop joins the nearest leaf of its own clock's tree, the clock
-# port's or a clock gate's.
+# A gated new flop joins the nearest leaf of its gate's tree.
 proc tree_leaves {root} {
   set leaves {}
   set queue [list $root]
@@ -508,19 +608,18 @@ proc tree_leaves {root} {
 }
 
 set tree_cache [dict create]
+set gained_leaves [dict create]
 foreach inst $new_flops {
   set source [dict get $clock_of [$inst getName]]
+  if {[string match port:* $source]} {
+    continue
+  }
   if {![dict exists $tree_cache $source]} {
-    if {[string match port:* $source]} {
-      set root [[$block findBTerm [string range $source 5 end]] getNet]
-    } else {
-      set gate [$block findInst [string map {[ \\[ ] \\]} $source]]
-      if {$gate eq "NULL"} {
-        error "patch: clock gate $source is not in the database"
-      }
-      set root [[$gate findITerm GCLK] getNet]
+    set gate [$block findInst [string map {[ \\[ ] \\]} $source]]
+    if {$gate eq "NULL"} {
+      error "patch: clock gate $source is not in the database"
     }
-    dict set tree_cache $source [tree_leaves $root]
+    dict set tree_cache $source [tree_leaves [[$gate findITerm GCLK] getNet]]
   }
   lassign [center $inst] x y
   set best ""
@@ -537,7 +636,26 @@ foreach inst $new_flops {
     error "patch: no clock leaf for [$inst getName] on $source"
   }
   connect [$inst findITerm CLK] $best
+  dict set gained_leaves [$best getName] $best
 }
+
+# The frozen flops on a gated leaf that gains new flops are clocked later,
+# so the scan links into them are freed for hold repair with new buffers.
+set freed_links 0
+dict for {name net} $gained_leaves {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm getIoType] ne "INPUT" || [lsearch -exact $new_flops $inst] >= 0} {
+      continue
+    }
+    set link [$inst findITerm SI]
+    if {$link ne "NULL" && [$link getNet] ne "NULL"} {
+      touch [$link getNet]
+      incr freed_links
+    }
+  }
+}
+puts "patch: [dict size $gained_leaves] gated leaves gained new flops, $freed_links scan links into them freed"
 
 set flops {}
 foreach inst [$block getInsts] {
@@ -688,6 +806,38 @@ foreach inst [$block getInsts] {
   incr fast_flops
 }
 puts "patch: $fast_flops flops on new cones swapped to SLVT"
+
+# The product registers launch the carry-propagate add into tx_word, the
+# longest new path, so they take SLVT too, and hold repair pads their scan
+# links, which are new nets. The swap is made here because in the route
+# stage, under the incremental global route, it stops repair with EST-0104
+# (run L17b).
+set product_flops 0
+foreach inst $new_flops {
+  if {[string match u_mapper.g_gain* [$inst getName]] &&
+      [regexp {^(SDFHx\d_ASAP7_75t_)(L|R)$} [[$inst getMaster] getName] -> base]} {
+    $inst swapMaster [$db findMaster ${base}SL]
+    incr product_flops
+  }
+}
+puts "patch: $product_flops product registers swapped to SLVT"
+
+# Clock arrival of the new leaves
+estimate_parasitics -placement
+set reference 0.0
+set count 0
+foreach inst [$block getInsts] {
+  if {[string match u_mapper.tx_word* [$inst getName]]} {
+    set leaf [[[$inst findITerm CLK] getNet] getFirstOutput]
+    set reference [expr {$reference + [get_property [get_pins [[$leaf getInst] getName]/Y] arrival_max_rise]}]
+    incr count
+  }
+}
+set reference [expr {$reference / $count}]
+foreach buffer $leaf_buffers {
+  puts [format "patch: %s arrives at %.1f ps, the leaves of tx_word at %.1f ps on average" [$buffer getName] \
+    [get_property [get_pins [$buffer getName]/Y] arrival_max_rise] $reference]
+}
 
 # Every untouched net is held, and every frozen cell without a pin on a
 # touched net, so that repair works only on the new cones, their leaf nets

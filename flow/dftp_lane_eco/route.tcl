@@ -51,6 +51,19 @@ foreach name [dict keys $touched] {
 }
 puts "route: wires of $destroyed touched nets removed"
 
+# The clock nets lose their wires too, so that the frozen leaves and the new
+# ones are timed alike in this stage. A net that keeps its wires has only
+# its pin loads in the global-route estimate, and in run L17d the tx_word
+# leaves on the next branch came out about 30 ps early against the new ones.
+set clock_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr clock_nets
+  }
+}
+puts "route: wires of $clock_nets clock nets removed"
+
 pin_access
 global_route -congestion_iterations 50 -congestion_report_file $reports/5_6_congestion.rpt
 global_route -start_incremental
@@ -97,8 +110,11 @@ puts "route: $held_cells cells and $held_nets nets held"
 estimate_parasitics -global_routing
 report_state $reports/5_6_route_before.rpt
 
+# The setup margin covers what the new paths lose between this repair and
+# the incremental route after it, 17 to 21 ps in runs L15, L17a and L17c,
+# as the new cells are legalized and their nets routed.
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+repair_timing -setup -setup_margin 30 -repair_tns 100 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 repair_timing -hold -hold_margin 12 -max_buffer_percent 40
 
 # Cells that repair added join the new ones. Frozen cells that repair
