@@ -245,7 +245,7 @@ register read path. The findings are listed below.
 |     | chains 3 and 4 (net +58), against a spread |          |                                        |                            |              |
 |     | of at most one flop.                       |          |                                        |                            |              |
 +-----+--------------------------------------------+----------+----------------------------------------+----------------------------+--------------+
-| 2   | Every leaf buffer of the ungated tree      | Medium   | New leaf buffers under the mapper's    | Clock report and SS and FF | Open         |
+| 2   | Every leaf buffer of the ungated tree      | Medium   | New leaf buffers under the mapper's    | Clock report and SS and FF | Fixed (L17f) |
 |     | within 20 um of the mapper's output holds  |          | branch, placed among the product       | timing of the ECO lane,    |              |
 |     | its 24 sinks. The 90 new ungated flops     |          | registers. The tree is not built       | port budgets of the        |              |
 |     | less the 32 removed leave 58 sinks with no |          | again, so no frozen clock buffer       | crossbar outputs           |              |

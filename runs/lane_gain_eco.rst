@@ -1,10 +1,10 @@
 .. ----------------------------------------------------------------------------
-.. lane_gain_eco.rst : physical ECO of the per-user gain on the lane (L15)
+.. lane_gain_eco.rst : physical ECO of the per-user gain on the lane (L15, L17)
 .. ----------------------------------------------------------------------------
 
-==========================================
-Lane Gain ECO on the Signed-off Lane (L15)
-==========================================
+===============================================
+Lane Gain ECO on the Signed-off Lane (L15, L17)
+===============================================
 
 1. Method
 =========
@@ -243,17 +243,121 @@ Detailed route, third pass             stopped after 4 min
 The first version of the comparison proved the 4,501 differing endpoints of G1 one at a time
 and took 15 minutes. Proving groups of 256 gave the same result in 72 seconds.
 
-9. Open
-=======
+9. Clock Leaves of the Ungated Flops (L17)
+==========================================
+
+In L15 every new flop joined the nearest leaf of its own clock's tree. The 90 ungated new
+flops (``block_gain``, ``shifted_gain`` and the product registers) went onto seven frozen
+leaves of the clock port's tree, and ``clkbuf_leaf_112_clk_regs`` carried 56 flops, 32 of
+them new (Design Review, section 5, finding 2). On placement parasitics the product registers
+launched the add into ``tx_word`` at 334.7 ps with a 58.7 ps edge, against 281.5 ps at the
+capturing leaf 105. The worst new hold path of L15 was a frozen scan link, from
+``cfg_rdata[25]`` into ``g_descriptor[0].hop[5]``, whose capture leaf in the gate tree of
+descriptor 0 went from 12 to 20 flops with the eight gain flops. Its net was held, so repair
+could not pad it.
+
+The patch stage now gives the ungated new flops four leaf buffers of their own,
+``eco_gain_leaf_0`` to ``eco_gain_leaf_3``. The flops are split across the longer side of
+their box into groups of 22 and 23, and each buffer is placed at the mean of its flops and
+legalized together with the other new cells. All four hang from the branch above most
+``tx_word`` leaves (``clknet_5_14__leaf_clk_regs``) and take that branch buffer's master,
+BUFx12. No frozen clock buffer is moved or resized, and the frozen check of the ECO
+configuration lists ``eco_gain_leaf*`` among the exceptions of the clock tree. The runs
+that led there are listed below, each with the state of its route stage before the filler
+and the detailed route. They ran on 3 threads from a scratch copy of ``route.tcl`` cut
+before its filler section.
+
+=====  ==========================================================================================
+Run    Change and finding
+=====  ==========================================================================================
+L17a   BUFx8 leaves on the branch of the nearest frozen leaf, legalized after the new cells.
+       They landed up to 9.3 um from their flops, and one hung from the next branch, which
+       cost the low carry flops 9 ps of reconvergence credit.
+L17b   All leaves on the mapper's branch, BUFx12, legalized with the new cells. Scan links
+       into frozen flops of the 11 gated leaves that gained new flops (142 links) freed for
+       hold repair. New flops swapped to SLVT in the route stage, which stopped repair with
+       ``[ERROR EST-0104] inconsistent parasitics state``.
+L17c   The product registers swapped to SLVT in the patch stage instead.
+L17d   Setup margin of the route stage's repair raised from 10 to 30 ps, because the new paths
+       lost 17 to 21 ps between that repair and the end of the stage in L15, L17a and L17c.
+L17e   Clock nets globally routed with the touched nets. With their wires kept, the frozen
+       clock nets had only pin loads in the estimate, and in L17d the ``tx_word`` leaves on
+       the next branch came out about 30 ps early against the new leaves.
+L17f   The scan links freed after the SLVT swaps of the patch stage. Freed before them, they
+       made eight more frozen flops (context and sequencer registers) count as drivers of new
+       cones, and those were swapped to SLVT.
+=====  ==========================================================================================
+
+Before the leaf master was settled, the patch stage was tried with other leaves, measured at
+the leaf outputs on placement parasitics. With BUFx8 the leaves of 22 flops came 4 to 6 ps
+after the ``tx_word`` leaves. Six BUFx8 leaves of 15 flops came 5 to 7 ps after them.
+BUFx12f and BUFx16f arrived before them, but their inputs made the whole branch 1.5 ps slower.
+The placement estimate takes the platform's clock wire figure, so these leaves read late
+there, and on the global-route wires of L17f they arrive ahead of the ``tx_word`` leaves of
+their own branch:
+
+.. code-block:: text
+
+   patch: eco_gain_leaf_1 arrives at 328.8 ps, the leaves of tx_word at 322.9 ps on average
+   clock eco_gain_leaf_1              sinks  23  SS arrival 354.584351  slew 28.762335
+   clock clkbuf_leaf_105_clk_regs     sinks  17  SS arrival 359.080811  slew 26.299259
+   clock clkbuf_leaf_171_clk_regs     sinks  24  SS arrival 348.860168  slew 32.295883
+
+The figures of the route stage are listed below. The new paths are the D and SI inputs of
+the new flops and the frozen flop inputs on touched nets (742 endpoints in L17f). Moved and
+resized frozen cells are those of the frozen check on the patched database (``signoff run
+signoff/dftp_lane_eco.toml --only frozen -D eco_build=build/scratch/eco_L17a --out
+build/frozen_check -j 1``), which passed for L17a, L17b, L17c and L17f.
+
+==================================  ===============  ===============  ===============  ===============
+Figure                              L15              L17a             L17c             L17f
+==================================  ===============  ===============  ===============  ===============
+New paths, setup at SS (ps)         -41.6            -47.8            -6.2             +7.8
+Endpoint                            tx_word[19]      tx_word[25]      tx_word[30]      tx_word[27]
+New paths, hold at FF (ps)          -17.9            -17.4            not listed       +11.6
+New paths, hold at SS (ps)          not listed       -20.0            not listed       +32.9
+New paths, setup at FF (ps)         not listed       not listed       not listed       +342.6
+Lane, worst hold at FF (ps)         -24.0            -24.0            -24.0            -46.3
+New paths after the repair (ps)     -23.5            -26.4            +10.7            +24.5
+Overflow                            0                0                0                0
+New cells after route repair        2,536            2,599            2,625            2,636
+Frozen cells resized                58 and 1         57 and 1         66 and 0         58 and 0
+Frozen cells moved                  2                1                2                2
+==================================  ===============  ===============  ===============  ===============
+
+L17b stopped before its repair. L17d ended at -3.5 ps on ``tx_word[14]``, captured on the next
+branch, and L17e at +6.6 ps on ``tx_word[27]``. The resized counts are those of the patch and
+the route stage. The new paths' worst lines of L17f:
+
+.. code-block:: text
+
+   u_mapper.tx_word[27]$_DFF_P_/D (SDFHx1_ASAP7_75t_L) 1103.1 1095.3    7.8 (MET)
+   u_engine.u_pe.u_sin_b_q.high_second_q[13]$_DFF_P_/SI (SDFHx1_ASAP7_75t_L)  233.6  245.2   11.6 (MET)
+   u_registers.g_descriptor[5].gain[2]$_DFF_P_/SI (SDFHx1_ASAP7_75t_L)  332.4  365.2   32.9 (MET)
+
+With the clock nets routed, the lane's worst hold moved from the SRAM inputs of
+``u_buffers`` (-24.0 ps) to the write data of ``u_twiddle.u_table_a`` (-46.3 ps at
+``wd_in[2]``). The path is frozen and its data nets keep their wires, so the estimate gives
+them no wire delay against a routed clock. On placement parasitics of the same database it
+reads +11.0 ps. The global route used 4.9% of the resource, against 3.3% before the clock
+nets were routed, with no overflow.
+
+The detailed route, the extraction and the timing at SS and FF on extracted parasitics were
+not run, so the new leaves' skew and the freed scan links are not yet judged on extracted
+wires. Clock nets now take the global route's guides into the detailed route, as the touched
+nets did before. The new-path figures of L17c come from a second global route of its saved
+database (-12.6 ps setup, +4.1 ps hold at FF), not from the stage itself.
+
+10. Open
+========
 
 The ECO has no routed database yet, so the following were not run on it: the extraction and
 its timing at SS and FF, the swaps of the ECO stage, the final database, GDS, netlist and
 views, the move count and register comparison on the final database, the scan shift
 simulation on the final netlist, and the timing-only sign-off. Every figure above is from
-the patched or globally routed database. The new logic's worst setup on global-route wires
-(-41.6 ps at ``tx_word[19]``) and its worst new hold path (-17.9 ps at a frozen scan input
-behind a new flop) are still open. Its bench patch (``02_gain_bench.patch``) was not part of
-the patched copy.
+the patched or globally routed database. On global-route wires the new paths meet setup
+and hold at SS and FF since L17f (section 9). Its bench patch (``02_gain_bench.patch``) was
+not part of the patched copy.
 
 A frozen cell whose Vt repair swapped may still move in legalization, because the lock
 follows the master's name and not its width. Two cells moved so in L15. Two frozen hold

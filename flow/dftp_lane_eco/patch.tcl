@@ -639,24 +639,6 @@ foreach inst $new_flops {
   dict set gained_leaves [$best getName] $best
 }
 
-# The frozen flops on a gated leaf that gains new flops are clocked later,
-# so the scan links into them are freed for hold repair with new buffers.
-set freed_links 0
-dict for {name net} $gained_leaves {
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm getIoType] ne "INPUT" || [lsearch -exact $new_flops $inst] >= 0} {
-      continue
-    }
-    set link [$inst findITerm SI]
-    if {$link ne "NULL" && [$link getNet] ne "NULL"} {
-      touch [$link getNet]
-      incr freed_links
-    }
-  }
-}
-puts "patch: [dict size $gained_leaves] gated leaves gained new flops, $freed_links scan links into them freed"
-
 set flops {}
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]] && [lsearch -exact $new_flops $inst] < 0} {
@@ -821,6 +803,26 @@ foreach inst $new_flops {
   }
 }
 puts "patch: $product_flops product registers swapped to SLVT"
+
+# The frozen flops on a gated leaf that gains new flops are clocked later,
+# so the scan links into them are freed for hold repair with new buffers.
+# They are freed after the swaps above, which would otherwise take the
+# flops that drive them for drivers of new cones (run L17e).
+set freed_links 0
+dict for {name net} $gained_leaves {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm getIoType] ne "INPUT" || [lsearch -exact $new_flops $inst] >= 0} {
+      continue
+    }
+    set link [$inst findITerm SI]
+    if {$link ne "NULL" && [$link getNet] ne "NULL"} {
+      touch [$link getNet]
+      incr freed_links
+    }
+  }
+}
+puts "patch: [dict size $gained_leaves] gated leaves gained new flops, $freed_links scan links into them freed"
 
 # Clock arrival of the new leaves
 estimate_parasitics -placement
