@@ -292,7 +292,9 @@ registers are taken from the new netlist into the routed lane database, and the 
 frozen cones that no longer drive anything are removed. The new cells are placed in free area
 beside the cells that they connect to, the multiplier beside the mapper's output path and the
 descriptor gains beside the descriptor registers, with every unchanged cell locked, and then
-legalized. The new flops join their existing gated clock nets and the scan chains. The new
+legalized. The gated new flops join their existing gated clock nets, and the 90 ungated ones
+in the mapper get four leaf buffers of their own under the mapper's branch of the tree, placed
+among them. Every new flop joins the scan chains. The new
 paths from ``cfg_wdata`` into ``stage_gain`` and from ``stage_gain`` into the descriptor gains
 are as short as those of the fields beside them and need the same hold margin at FF. The
 changed nets are routed incrementally, the rows are filled again, and the views are written

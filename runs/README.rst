@@ -122,7 +122,7 @@ C2    2026-12-25  both   CI          --        --      --         --        --  
 C3    2026-12-25  both   CI          --        --      --         --        --     --        cc97e01      ci_time.rst
 GB4   2026-12-25  top    bench (15)  --        --      --         --        --     --        7b9bb5e      eco_gain_bench.rst
 L15a  2026-12-25  lane   ECO placed  -114.5    --      -6.6 (16)  --        --     --        uncommitted  lane_gain_eco.rst
-L15   2026-12-25  lane   ECO gl. rt. -41.6     --      -24.0 (16) 0         --     --        4780337      lane_gain_eco.rst
+L15   2026-12-25  lane   ECO GRT     -41.6     --      -24 (16)   0         --     --        4780337      lane_gain_eco.rst
 S30   2026-12-25  lane   frozen      --        --      --         --        --     --        027e814      lane_gain_eco.rst
 L16   2026-12-25  lane   GDS (12)    +0.4      --      +4.6       0         0      --        55a4695      ninth_pass.rst
 S31   2026-12-25  top    bench       --        --      --         --        --     --        686b0aa      ninth_pass.rst
@@ -134,6 +134,7 @@ S35   2026-12-25  top    sign-off    +2.5      0       +5.9       --        0   
 F11   2026-12-25  both   flat        +0.4      0       +4.1       --        --     --        e418edf      ninth_pass.rst
 S36   2026-12-25  lane   sign-off    +0.4      0       +4.6       --        0      --        a843e70      ninth_pass.rst
 S37   2026-12-25  top    levels      --        --      --         --        --     --        a843e70      ninth_pass.rst
+L17f  2026-12-25  lane   ECO GRT     +7.8      --      +11.6(17)  0         --     --        25e16c2      lane_gain_eco.rst
 ====  ==========  =====  ==========  ========  ======  =========  ========  =====  ========  ===========  ==========================
 
 (1) Global routing without the clock net, which has no tree yet.
@@ -152,6 +153,7 @@ S37   2026-12-25  top    levels      --        --      --         --        --  
 (14) T23's routed wires, with the ECO, final and GDS stages run again; figures of S27.
 (15) Sign-off's bench check on the copy with both gain ECO patches applied.
 (16) A frozen SRAM input on estimated wires, which signs off at +4.6 ps in L14.
+(17) The ECO's new paths; the lane's worst hold is a frozen SRAM input on estimated wires (-46.3 ps).
 
 From L4 on, setup is at SS and hold at FF, after the clock tree, with placement or global-route
 parasitics until S1, which extracts the routed lane. The DRC column counts the router's

@@ -106,7 +106,10 @@ Open, with the runs that show them:
   registers (40 changed, 178 added, 32 removed), brings in 1,744 gates, removes 165 frozen
   cells and moves 2 (limit 2,079), and keeps eight chains of 1,216 flops. Its detailed route
   (L15) stopped on DRT-1231 at a frozen pin; on global-route wires it read -41.6 ps of setup
-  at `tx_word[19]` and -17.9 ps of hold on a new scan link. The routed ECO lane, its
+  at `tx_word[19]` and -17.9 ps of hold on a new scan link. With leaf buffers of their own
+  for the mapper's new flops (Design Review, section 5, finding 2) the new paths read +7.8 ps
+  of setup at SS and +11.6 ps of hold at FF on global-route wires (L17f), not yet routed.
+  The routed ECO lane, its
   sign-off (`signoff/dftp_lane_eco.toml`), the top's ECO (`make top-eco`,
   `signoff/dftp_top_eco.toml`), the ECO's hand-off views and flat timing are not done, so
   the top of T25 has no sign-off in the gain ECO's configuration. The hand-off views of the
