@@ -134,6 +134,7 @@ S35   2026-12-25  top    sign-off    +2.5      0       +5.9       --        0   
 F11   2026-12-25  both   flat        +0.4      0       +4.1       --        --     --        e418edf      ninth_pass.rst
 S36   2026-12-25  lane   sign-off    +0.4      0       +4.6       --        0      --        a843e70      ninth_pass.rst
 S37   2026-12-25  top    levels      --        --      --         --        --     --        a843e70      ninth_pass.rst
+S38   2026-12-25  top    sign-off    +2.5      0       +5.9       --        0      --        2c9234d      ninth_pass.rst
 L17f  2026-12-25  lane   ECO GRT     +7.8      --      +11.6(17)  0         --     --        25e16c2      lane_gain_eco.rst
 ====  ==========  =====  ==========  ========  ======  =========  ========  =====  ========  ===========  ==========================
 

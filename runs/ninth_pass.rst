@@ -214,12 +214,19 @@ which survives the top's mutation check, now fails the stated credit hold rule i
 side-by-side check (``tests/mutants/run.sh --end-ok``).
 
 S37 (``signoff run signoff/dftp_top.toml --only levels``) passes the levels check on S36's
-report.
+report. S38 (``signoff run signoff/dftp_top.toml -j 12 --record``, commit 2c9234d, the same
+inputs as S35 with S36's lane report) then ran every group on T25 again and ended SIGNOFF
+PASS with 29 items passed, with S35's figures, after 3,785 s:
+
+.. code-block:: text
+
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  drc          3 of 3 items passed, 3785 s
+   SIGNOFF PASS dftp_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
 8. Not Run
 ==========
 
-No whole sign-off run of the top has ended in SIGNOFF PASS on T25: S35 passed every group
-but levels, and S37 passed levels alone. The hand-off views (``make handoff``) were not
+The hand-off views (``make handoff``) were not
 written from T25. The gain ECO's lane, its top ECO and their sign-off were not run in this
 pass.

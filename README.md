@@ -10,17 +10,16 @@ and a register port on its own 100 MHz clock.
 
 ![Assembled top GDS: eight lanes in two rows facing the spine, M1 to M5; the SRAMs are the empty rectangles](doc/images/dftp_top_gds.png)
 
-**Status: the frozen design passes every sign-off check at both levels; the gain ECO is in
-progress.** The register port now keeps the completion of an access that the core half has
+**Status: frozen design signed off at both levels; the gain ECO is in progress.** The register port now keeps the completion of an access that the core half has
 acknowledged across a core reset (commit fc3592f), so the top was laid out again as run T25
 (`runs/ninth_pass.rst`). The lane's run L16 rebuilds L14 with the same results, and its
 sign-off S36 (commit a843e70) ends SIGNOFF PASS with 28 items passed (setup +0.4 ps at SS,
 hold +4.6 ps at FF). The top's sign-off S35, every group on T25's database (commit e418edf),
 passed 28 items (setup +2.5 ps at SS, hold +5.9 ps at FF, DRC and LVS clean, IR drop 1.41%
 of its 2.0% share) and failed only the levels check, because it read the lane's report of
-S33, whose function groups had run before the bench's register reset run was repaired. The
-levels check alone then passes on S36 (S37). A whole top run after S36 has not ended in this
-pass. Flat timing F11 across both levels passes at SS and FF (hold +4.1 ps at FF), and
+S33, whose function groups had run before the bench's register reset run was repaired. S38,
+every group again on the same database after S36 (commit 2c9234d), ends SIGNOFF PASS with 29
+items passed and S35's figures. Flat timing F11 across both levels passes at SS and FF (hold +4.1 ps at FF), and
 `signoff/pending` is empty. The per-user gain ECO (`doc/eco.rst`, patches in `eco/`) is
 specified, reviewed and passes the bench on its RTL; its physical ECO is scripted to global
 route, and its detailed route, timing closure and sign-off are open.
@@ -40,7 +39,7 @@ gives them 57.9% (run L14, 52 to 60% allowed).
 The targets of the specification are listed below with the measured results. The lane's
 figures come from its sign-off runs S20 and S33 on runs L14 and L16, which give the same
 database (extracted parasitics, SS 0.63 V 100 C, TT and FF, 5% OCV, 25 ps setup and 8 ps hold
-uncertainty), and the top's from its sign-off S35 on run T25 (commit e418edf). The runs are
+uncertainty), and the top's from its sign-off runs S35 and S38 on run T25. The runs are
 described in `runs/`.
 
 | Target | Limit | Measured | Run |
@@ -77,8 +76,6 @@ in S35). Of the top's survivors, four are shown invisible at the ports by `make 
 
 Open, with the runs that show them:
 
-- The top has no whole sign-off run that ends in SIGNOFF PASS on T25: S35 failed only the
-  levels check on the lane's earlier report, which S37 passes on S36.
 - Thin margins: lane setup +0.4 ps at SS (L14, repeated exactly by L16), top setup +2.5 ps at
   SS on the input `sym_valid[7]`, whose port reference in sign-off sits later than in the
   flow (T25, `runs/ninth_pass.rst`, section 5), and the worst lane input slew at 77.9 ps
