@@ -2,10 +2,10 @@
 # top_eco.mk : the top's ECO on the gain ECO's lane views
 # ----------------------------------------------------------------------------
 
-# The top keeps T24's routed wires. Its own ECO stage runs again from the
-# routed database with the ECO lane's models, so that the Vt swaps for setup,
-# slew and hold follow the lane's new edge timing, and its final and GDS
-# stages follow. No cell moves and no wire changes.
+# The top keeps the frozen top's routed wires. Its own ECO stage runs again
+# from the routed database with the ECO lane's models, so that the Vt swaps
+# for setup, slew and hold follow the lane's new edge timing, and its final
+# and GDS stages follow. No cell moves and no wire changes.
 ECO_LANE_DIR   ?= build/dftp_lane_eco
 ECO_LANE_VIEWS ?= $(ECO_LANE_DIR)/views
 ECO_LANE_GDS   ?= $(ECO_LANE_DIR)/6_final.gds

@@ -21,8 +21,8 @@ gds   = "build/dftp_top_eco/6_final.gds"
 # Frozen top
 # ------------------------------------------------------------------------------
 
-# The top's ECO swaps threshold flavours on T24's routed database and moves
-# nothing, so every cell keeps its place and the wires stay.
+# The top's ECO swaps threshold flavours on the frozen top's routed database
+# and moves nothing, so every cell keeps its place and the wires stay.
 [frozen]
 start  = "build/dftp_top/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "logic", "placement", "clock_tree"]

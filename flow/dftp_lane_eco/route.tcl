@@ -37,35 +37,24 @@ foreach name [read_names $build/eco_nets.txt] {
 # Global route
 # ----------------------------------------------------------------------------
 
-# The touched nets lose their wires, since their pins changed. The global
-# route then runs on the whole lane, because the detailed router takes its
-# guides for every net from this session, and follows the database from
-# there on, so that the nets that repair adds get guides too.
-set destroyed 0
-foreach name [dict keys $touched] {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr destroyed
-  }
-}
-puts "route: wires of $destroyed touched nets removed"
-
-# The clock nets lose their wires too, so that the frozen leaves and the new
-# ones are timed alike in this stage. A net that keeps its wires has only
-# its pin loads in the global-route estimate, and in run L17d the tx_word
-# leaves on the next branch came out about 30 ps early against the new ones.
-set clock_nets 0
+# Every signal net loses its wires, clock nets included, and the whole lane
+# is routed again from one global route, as in the frozen flow. The global
+# router skips a net that keeps its wires and counts them as blockage, so in
+# run L18 it routed only the 3,608 touched and clock nets, around the frozen
+# wires, and the detailed route on those guides stood at 12,612 markers after
+# its third pass against 755 in the frozen lane's route.
+set cleared 0
 foreach net [$block getNets] {
-  if {[$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL"} {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
-    incr clock_nets
+    incr cleared
   }
 }
-puts "route: wires of $clock_nets clock nets removed"
+puts "route: wires of $cleared nets removed"
 
 pin_access
-global_route -congestion_iterations 50 -congestion_report_file $reports/5_6_congestion.rpt
+global_route -congestion_iterations 50 -congestion_report_file $reports/5_6_congestion.rpt \
+  -critical_nets_percentage 10 -verbose
 global_route -start_incremental
 
 # ----------------------------------------------------------------------------
@@ -117,52 +106,68 @@ repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 30 -repair_tns 100 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 repair_timing -hold -hold_margin 12 -max_buffer_percent 40
 
-# Cells that repair added join the new ones. Frozen cells that repair
-# resized may move as well, and the rest stay locked while they are
-# legalized.
 foreach inst [$block getInsts] {
   $inst setDoNotTouch 0
 }
 foreach net [$block getNets] {
   $net setDoNotTouch 0
 }
-set status [dict create]
-set resized 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $new_cells $name]} {
-    continue
-  }
-  if {![dict exists $masters $name]} {
-    if {[[$inst getMaster] getType] in {CORE CORE_TIEHIGH CORE_TIELOW}} {
-      dict set new_cells $name 1
+
+# Cells that repair added join the new ones. Frozen cells that repair
+# resized may move as well, and the rest stay locked while they are
+# legalized.
+proc legalize_new_cells {} {
+  global block masters new_cells
+  set status [dict create]
+  set resized 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $new_cells $name]} {
+      continue
     }
-    continue
+    if {![dict exists $masters $name]} {
+      if {[[$inst getMaster] getType] in {CORE CORE_TIEHIGH CORE_TIELOW}} {
+        dict set new_cells $name 1
+      }
+      continue
+    }
+    if {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+      incr resized
+      continue
+    }
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      dict set status $name PLACED
+      $inst setPlacementStatus LOCKED
+    }
   }
-  if {[dict get $masters $name] ne [[$inst getMaster] getName]} {
-    incr resized
-    continue
+  puts "route: $resized frozen cells resized"
+  detailed_placement
+  dict for {name state} $status {
+    [$block findInst $name] setPlacementStatus $state
   }
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    dict set status $name PLACED
-    $inst setPlacementStatus LOCKED
-  }
+  check_placement -verbose
+  puts "route: [dict size $new_cells] new cells after repair"
 }
-puts "route: $resized frozen cells resized"
-detailed_placement
-dict for {name state} $status {
-  [$block findInst $name] setPlacementStatus $state
-}
-check_placement -verbose
+
+legalize_new_cells
+global_route -end_incremental -congestion_report_file $reports/5_6_congestion_repair.rpt
+estimate_parasitics -global_routing
+report_state $reports/5_6_route_legalized.rpt
+
+# Legalization and the reroute that follows it left new nets up to 193 ps
+# and frozen nets up to 172 ps against the 160 ps slew limit in run L19,
+# because the frozen nets now take new global routes. A second repair runs
+# on the whole lane, with nothing held.
+global_route -start_incremental
+repair_design -slew_margin 20 -cap_margin 20
+legalize_new_cells
+global_route -end_incremental -congestion_report_file $reports/5_6_congestion_repair.rpt
+estimate_parasitics -global_routing
+report_state $reports/5_6_route_after.rpt
 
 set file [open $build/eco_cells_route.txt w]
 puts $file [join [dict keys $new_cells] "\n"]
 close $file
-puts "route: [dict size $new_cells] new cells after repair"
-
-global_route -end_incremental -congestion_report_file $reports/5_6_congestion_repair.rpt
-estimate_parasitics -global_routing
-report_state $reports/5_6_route_after.rpt
 
 # ----------------------------------------------------------------------------
 # Filler, decaps and detailed route
@@ -177,19 +182,6 @@ foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
 filler_placement -prefix ECO_FILLER_ $fillers
 check_placement
 global_connect
-
-# With the frozen wires in place the router's second pass stopped on DRT-1231,
-# a frozen flop's D pin without an access point on a net that the ECO had not
-# touched (run L15). Every signal wire therefore goes, and the lane is routed
-# afresh from this session's guides.
-set cleared 0
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr cleared
-  }
-}
-puts "route: wires of $cleared nets removed ahead of the detailed route"
 
 detailed_route \
   -output_drc $reports/5_6_route_drc.rpt -drc_report_iter_step 5 \
