@@ -23,6 +23,9 @@ def main():
     bench = design["bench"]
     for key in ("files", "inc", "data"):
         bench[key] = [under(copy, path) for path in bench[key]]
+    # Bench runs start in the project's root, so each names the copy's own
+    # vector files, among them the gain vectors that only the copy holds.
+    bench["plusargs"] = [f"{entry} +cases={copy}/tests/cases" for entry in bench["plusargs"]]
     for key in ("spec", "model"):
         design[key] = under(copy, design[key])
     design["flow"]["config"] = under(copy, design["flow"]["config"])
