@@ -245,11 +245,11 @@ register read path. The findings are listed below.
 |     | chains 3 and 4 (net +58), against a spread |          |                                        |                            |              |
 |     | of at most one flop.                       |          |                                        |                            |              |
 +-----+--------------------------------------------+----------+----------------------------------------+----------------------------+--------------+
-| 2   | Every leaf buffer of the ungated tree      | Medium   | New leaf buffers under the mapper's    | Clock report and SS and FF | Made at      |
-|     | within 20 um of the mapper's output holds  |          | branch, placed among the product       | timing of the ECO lane,    | global route |
-|     | its 24 sinks. The 90 new ungated flops     |          | registers. The tree is not built       | port budgets of the        | (L17f),      |
-|     | less the 32 removed leave 58 sinks with no |          | again, so no frozen clock buffer       | crossbar outputs           | routed       |
-|     | leaf nearby.                               |          | moves.                                 |                            | timing open  |
+| 2   | Every leaf buffer of the ungated tree      | Medium   | New leaf buffers under the mapper's    | Clock report and SS and FF | Made (L20),  |
+|     | within 20 um of the mapper's output holds  |          | branch, placed among the product       | timing of the ECO lane,    | setup into   |
+|     | its 24 sinks. The 90 new ungated flops     |          | registers. The tree is not built       | port budgets of the        | tx_word      |
+|     | less the 32 removed leave 58 sinks with no |          | again, so no frozen clock buffer       | crossbar outputs           | -14.8 ps     |
+|     | leaf nearby.                               |          | moves.                                 |                            | (S39)        |
 +-----+--------------------------------------------+----------+----------------------------------------+----------------------------+--------------+
 | 3   | Eight gain flops join each descriptor's    | Medium   | Hold repair at FF on the new scan      | ECO lane sign-off at FF,   | Open         |
 |     | gated sub-tree, so its capture clock comes |          | links with new buffers only, and the   | flat timing at FF          |              |

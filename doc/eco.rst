@@ -347,5 +347,26 @@ Four-state reset simulation                         Pass, no control output unkn
 Latency simulation                                  Every figure equal to the frozen design's
 ==================================================  ===========================================
 
-The top-level testbench, the mutation and coverage runs and the sign-off command were not run
-on the patched design, and no layout was made.
+The physical results come from the routed ECO lane of run L20 and the top's ECO T26 on the
+frozen top's wires, both signed off in the ECO configuration (runs S39 to S42, records in
+``runs/``). They are listed below.
+
+==================================================  ===========================================
+Figure                                              Result
+==================================================  ===========================================
+Frozen lane cells moved (limit 2,079)               2
+Frozen lane cells resized, removed, added           284, 165, 2,587
+Outline, pins, macros, clock tree (frozen check)    Unchanged, except the listed gain leaves
+Lane setup at SS, hold at FF                        -14.8 ps, +3.5 ps
+Top setup at SS, hold at FF                         +2.0 ps, +5.9 ps
+Flat setup at SS, hold at FF                        -14.8 ps, +1.6 ps
+Lane utilization, SLVT share                        59.0%, 7.3%
+Scatter and 960-point transform latency             5 cycles, 1,405 cycles
+Lane power at TT on the workload                    84.2 mW
+==================================================  ===========================================
+
+The setup miss is the carry-propagate add of the carry-save product into ``tx_word``, with
+its rounding and saturation, 708 ps of logic behind leaf buffers that are 10 to 12 ps
+slower than the frozen leaves that capture ``tx_word``. Synthesis without wires gave it
++131.4 ps. The product stage has only +1.6 ps, so no clock move closes it, and a pipeline
+stage inside the add is needed.

@@ -136,6 +136,13 @@ S36   2026-12-25  lane   sign-off    +0.4      0       +4.6       --        0   
 S37   2026-12-25  top    levels      --        --      --         --        --     --        a843e70      ninth_pass.rst
 S38   2026-12-25  top    sign-off    +2.5      0       +5.9       --        0      --        2c9234d      ninth_pass.rst
 L17f  2026-12-25  lane   ECO GRT     +7.8      --      +11.6(17)  0         --     --        25e16c2      lane_gain_eco.rst
+L18   2026-12-25  lane   ECO DRT(3)  --        --      --         --        12,612 --        c940a8b      lane_gain_eco.rst
+L19   2026-12-25  lane   ECO GRT     -20.5(18) --      +6.0       0         --     --        uncommitted  lane_gain_eco.rst
+L20   2026-12-25  lane   ECO GDS     -14.8     --      +3.5       0         0      --        a085fc8      lane_gain_eco.rst
+S39   2026-12-25  lane   ECO (20)    -14.8     -155    +3.5       --        0      --        a085fc8      ninth_pass.rst
+T26   2026-12-25  top    ECO (19)    +20.0     0       +4.9       --        --     --        a085fc8      ninth_pass.rst
+S40   2026-12-25  top    ECO (20)    +2.0      0       +5.9       --        0      --        13aa28c      ninth_pass.rst
+F12   2026-12-25  both   ECO flat    -14.8     -1,240  +1.6       --        --     --        13aa28c      ninth_pass.rst
 ====  ==========  =====  ==========  ========  ======  =========  ========  =====  ========  ===========  ==========================
 
 (1) Global routing without the clock net, which has no tree yet.
@@ -155,6 +162,9 @@ L17f  2026-12-25  lane   ECO GRT     +7.8      --      +11.6(17)  0         --  
 (15) Sign-off's bench check on the copy with both gain ECO patches applied.
 (16) A frozen SRAM input on estimated wires, which signs off at +4.6 ps in L14.
 (17) The ECO's new paths; the lane's worst hold is a frozen SRAM input on estimated wires (-46.3 ps).
+(18) Frozen engine paths on estimated wires, which repair may not change; stopped before the detailed route.
+(19) T25's routed wires with the top's Vt stage run again on the gain ECO lane's views; the flow's figures.
+(20) Sign-off in the gain ECO's configuration, every group.
 
 From L4 on, setup is at SS and hold at FF, after the clock tree, with placement or global-route
 parasitics until S1, which extracts the routed lane. The DRC column counts the router's

@@ -1,10 +1,10 @@
 .. ----------------------------------------------------------------------------
-.. lane_gain_eco.rst : physical ECO of the per-user gain on the lane (L15, L17)
+.. lane_gain_eco.rst : physical ECO of the per-user gain on the lane (L15 to L20)
 .. ----------------------------------------------------------------------------
 
-===============================================
-Lane Gain ECO on the Signed-off Lane (L15, L17)
-===============================================
+===================================================
+Lane Gain ECO on the Signed-off Lane (L15 to L20)
+===================================================
 
 1. Method
 =========
@@ -348,18 +348,106 @@ wires. Clock nets now take the global route's guides into the detailed route, as
 nets did before. The new-path figures of L17c come from a second global route of its saved
 database (-12.6 ps setup, +4.1 ps hold at FF), not from the stage itself.
 
-10. Open
+10. Detailed Route (L18 to L20)
+================================
+
+L18 ran the route stage of commit c940a8b on the patched database of L17f, with 12 threads.
+Its global route kept the frozen wires, and the global router skips a net that has wires and
+counts them as blockage. It routed 3,608 nets (the touched and clock nets, 78,267 um) around
+the frozen wires, and the detailed route, which removes every wire and follows those guides,
+did not converge. L18 was stopped after its third pass:
+
+=====================  ===============  ===============
+Detailed route pass    Frozen lane L14  L18
+=====================  ===============  ===============
+First                  16,886           32,924
+Second                 1,698            13,652
+Third                  755              12,612
+=====================  ===============  ===============
+
+The route stage now removes every signal wire ahead of the global route (commit a085fc8), so
+the whole lane is routed again from one global route, as in the frozen flow. L19 routed
+72,437 nets (574,644 um, 25.5% of the resource, no overflow). The legalization of the
+repaired cells and the reroute after it left three new nets at up to 192.9 ps and seven
+frozen nets at up to 172.4 ps against the 160 ps slew limit, because the frozen nets now
+take new global routes. L19 was stopped before its detailed route. A second repair_design
+now runs on the whole lane with nothing held, followed by a second legalization and reroute.
+
+L20 (commit a085fc8, 12 threads) is that stage. The second repair found 15 slew violations,
+resized 4 cells and inserted 19 buffers, and the state before the detailed route was:
+
+.. code-block:: text
+
+   worst slack max -21.3
+   worst slack min 6.0
+   u_engine.u_pe.gen_multiply[1].u_imag.three_q[8]$_DFF_P_/D (SDFHx1_ASAP7_75t_L) 1073.9 1095.3  -21.3 (VIOLATED)
+   u_twiddle.u_table_a.u_macro/wd_in[2] (fakeram_256x64)  269.0  275.0    6.0 (MET)
+
+with no slew or capacitance violation. The frozen lane read -16.0 ps at the same stage (L14)
+and closed at +0.4 ps. The detailed route took 34 minutes on 12 threads (29.2 GB) and ended
+with no violation after ten passes (21,335, 4,455, 3,238, 692, 192, 96, 31, 13, 13, 0).
+``make lane-eco`` then ran extraction, the Vt stage, the final database, GDS and views:
+
+.. code-block:: text
+
+   moved_cells: frozen logic cells              69323
+   moved_cells: logic cells moved                   2 (at most 2079)
+   moved_cells: logic cells resized               284
+   moved_cells: logic cells removed               165
+   moved_cells: logic cells added                2587
+   moved_cells: macros                              0 moved, 0 removed, of 14
+   moved_cells: PASS
+   cones: 0 of 4520 structural differences are functional, 0 undecided (taken as changed)
+   cones: PASS no endpoint changed
+
+11. Setup of the Final Add (L20)
+================================
+
+On extracted wires the Vt stage swapped 311 cells for setup and 1 for hold, and left setup
+at -14.8 ps at SS on 31 of the 42 ``tx_word`` registers. Hold is +3.5 ps at FF. Every other
+endpoint meets setup, the frozen engine paths at +0.2 ps.
+
+.. code-block:: text
+
+   u_mapper.g_gain[1].product_carry[0]$_DFF_P_/CLK   292.0   (eco_gain_leaf_1, 44.2 ps)
+   ... 14 carry stages (MAJx2, AO21x2), rounding and saturation, all SLVT ...
+   u_mapper.tx_word[20]$_DFF_P_/D                   1068.7   data arrival
+   u_mapper.tx_word[20]$_DFF_P_/CLK                 1063.8   (clkbuf_leaf_104_clk_regs, 32.1 ps)
+   clock reconvergence pessimism                      28.9
+   slack                                             -14.8
+
+The path is the carry-propagate add of the carry-save product, with the rounding and
+saturation behind it, 708 ps of logic. Its launch leaf is 10 to 12 ps slower than the
+frozen leaves that capture ``tx_word``, because each gain leaf drives 22 or 23 flops spread
+over the multiplier. A clock move alone does not help: the same leaves capture the product
+registers, whose setup is +1.6 ps, so an earlier gain leaf gives ``tx_word`` what it takes
+from the product stage.
+
+The route stage's repair was tried again on copies of L20's patched database, stopped
+before the detailed route, with the worst new slack at global route printed per register
+group:
+
+==========================================  ==============  ==============  ===============
+Global-route slack (ps)                     tx_word         product_sum     product_carry
+==========================================  ==============  ==============  ===============
+L20 stage, after the first repair           +20.4           +30.2           +41.1
+L20 stage, after legalization and reroute   +10.3           +17.8           +23.7
+Second setup repair at a 50 ps margin       +20.4, -2.7     +50.0, +41.5    +56.3, +56.2
+==========================================  ==============  ==============  ===============
+
+The last row gives the figures after the repair and after legalization. Repair reaches no
+more than +20.4 ps on ``tx_word`` at either margin, legalization costs 10 to 23 ps, and the
+extracted wires cost L20 another 25 ps. Repair with pin swapping and gate cloning stopped
+with ``[ERROR ODB-0372] Attempt to disconnect iterm _060061_/C of dont_touch net _014904_``,
+a frozen cell on a held net, which is why the stage skips both. The final add needs a
+structural change: a pipeline stage inside the add (the low half added in the product
+stage), which is a change of the RTL patch, or a later capture clock for ``tx_word``, whose
+outputs have 120 ps of setup slack but which are port registers and must stay within the
+sign-off's port skew window. Neither was tried in this run.
+
+12. Open
 ========
 
-The ECO has no routed database yet, so the following were not run on it: the extraction and
-its timing at SS and FF, the swaps of the ECO stage, the final database, GDS, netlist and
-views, the move count and register comparison on the final database, the scan shift
-simulation on the final netlist, and the timing-only sign-off. Every figure above is from
-the patched or globally routed database. On global-route wires the new paths meet setup
-and hold at SS and FF since L17f (section 9). Its bench patch (``02_gain_bench.patch``) was
-not part of the patched copy.
-
-A frozen cell whose Vt repair swapped may still move in legalization, because the lock
-follows the master's name and not its width. Two cells moved so in L15. Two frozen hold
-buffers on leaf nets of the new cones were made BUFx2 by repair_design, which shortens their
-frozen hold paths. Both need the extracted timing to judge.
+The ECO lane of L20 misses setup by 14.8 ps at SS, so its sign-off (S39) and the top's in
+the ECO configuration (S40) are not a pass. The figures of both runs are in the run table
+and in the ninth pass record, section 9.

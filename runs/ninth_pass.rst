@@ -1,5 +1,5 @@
 .. ----------------------------------------------------------------------------
-.. ninth_pass.rst : register port across a core reset, top T25
+.. ninth_pass.rst : register port across a core reset, top T25, gain ECO sign-off
 .. ----------------------------------------------------------------------------
 
 ==============================================
@@ -227,6 +227,89 @@ PASS with 29 items passed, with S35's figures, after 3,785 s:
 8. Not Run
 ==========
 
-The hand-off views (``make handoff``) were not
-written from T25. The gain ECO's lane, its top ECO and their sign-off were not run in this
-pass.
+The hand-off views (``make handoff``) were not written from T25.
+
+9. Gain ECO Configuration (L20, T26, S39 to S42, F12)
+======================================================
+
+The top shares T25 between the frozen design and the gain ECO, so the ECO configuration was
+signed off on T25's routed wires with the gain ECO's lane. The lane's ECO was routed as L20
+(``runs/lane_gain_eco.rst``, sections 10 and 11) on commit a085fc8. Its sign-off S39
+(``signoff run signoff/dftp_lane_eco.toml -j 6 --record``) fails setup only:
+
+.. code-block:: text
+
+   FAIL  slack        35 of 36 items passed, 419 s
+         fail setup/func/SS: -0.014832 ns (at least 0), u_mapper.g_gain[1].product_carry[0]$_DFF_P_/QN to u_mapper.tx_word[20]$_DFF_P_/D; 15 of 20288 endpoints miss, by 0.155 ns in all
+   SIGNOFF FAIL dftp_lane_eco (not signed off): 28 passed; failed: slack
+
+Its mutation check left the stuck-at-0 mutant of descriptor 6's gain bit 0 alive, because the
+lane's bench in the ECO configuration had no gain run. The bench patch now gives it one
+(commit 13aa28c), and S41 (``--only bench,mutants``) catches 30 of 30 and 20 of 20.
+
+The top's ECO T26 (``make top-eco NUM_CORES=6``) ran the top's Vt stage again on T25's routed
+database with the ECO lane's views. It swapped 234 cells for setup, 3 drivers for slew and 6
+lane clock buffers, and reached +20.0 ps of setup and +4.9 ps of hold on the flow's
+extraction, where the frozen top has +11.9 and +4.1 ps. Its first sign-off was stopped,
+because the bench's gain run could not open ``tests/cases/dftp_gain.vec``: bench runs start
+in the project's root, and only the patched copy holds that file. Every run of the ECO
+configurations now names the copy's vector folder (commit 13aa28c). S40 (``signoff run
+signoff/dftp_top_eco.toml -j 12 --record``) then ran every group:
+
+.. code-block:: text
+
+   FAIL  frozen       6 of 7 items passed, 140 s
+         fail clock_tree: 4 changes: clkbuf_leaf_12_clk (was BUFx8_ASAP7_75t_L ..., is BUFx8_ASAP7_75t_SL ...), ...
+   PASS  drc          3 of 3 items passed, 2754 s
+   OPEN  levels       ... build/signoff/dftp_lane_eco/report.json says FAIL [open: run S39 ...]
+   SIGNOFF FAIL dftp_top_eco (not signed off): 28 passed; failed: frozen; open: levels
+
+The four leaf buffers above lanes that T25's lane clock walk had slowed stay at SLVT in T26,
+because the ECO lane's hold at its inputs needed no step there. The configuration's frozen
+table now lists ``clkbuf_leaf_*_clk`` among the exceptions with that reason, and S42
+(``--only frozen``) passes 8 of 8. The figures of both ECO sign-offs are listed below with
+the frozen design's.
+
+==============================  ===================  ===================  ===================  ===================
+Figure                          Lane S36 (frozen)    Lane S39 (ECO)       Top S38 (frozen)     Top S40 (ECO)
+==============================  ===================  ===================  ===================  ===================
+Setup at SS, TT, FF (ps)        +0.4, +148.4,        -14.8, +145.9,       +2.5, +123.1,        +2.0, +123.8,
+                                +189.9               +188.6               +163.8               +164.2
+Hold at SS, TT, FF (ps)         +19.0, +12.4, +4.6   +19.2, +11.6, +3.5   +27.1, +16.3, +5.9   +27.1, +16.3, +5.9
+IR drop VDD, VSS                0.60%, 0.54%         0.60%, 0.49%         1.41%, 1.34%         1.42%, 1.34%
+DRC, LVS                        pass, pass           pass, pass           pass, pass           pass, pass
+Power at TT (mW)                83.8                 84.2                 690.1                693.2
+Mutants, all and control        30/30, 20/20         29/30, 20/20 (S41:   28/30, 17/20         28/30, 17/20
+                                                     30/30, 20/20)
+Coverage, lines and branches    99.53%, 99.04%       99.54%, 98.89%       99.53%, 99.13%       99.53%, 99.13%
+Cells moved, of 2,079           --                   2                    --                   --
+==============================  ===================  ===================  ===================  ===================
+
+Flat timing F12 on S39's and S40's netlists and SPEF (``scripts/flat_timing.tcl`` with
+``FLAT_TOP_OUT`` and ``FLAT_LANE_OUT`` set to the ECO runs) fails setup at SS on the lane's
+own path and passes hold at both corners:
+
+.. code-block:: text
+
+   FAIL setup worst -14.8 ps, total -1240.4 ps
+        setup worst path u_lane0/u_mapper.g_gain[1].product_carry[0]$_DFF_P_/QN to u_lane0/u_mapper.tx_word[20]$_DFF_P_/D
+   ok   hold worst 20.5 ps, total 0.0 ps
+        setup across lanes 39.7 ps, u_lane4/u_mapper.tx_valid$_DFF_P_/QN (u_lane4) to u_xbar.g_source[4].u_queue.second_request_q[3]$_SDFFE_PN0P_/D (top)
+   flat_timing SS: 1 failed
+   ok   hold worst 1.6 ps, total 0.0 ps
+        hold across lanes 1.6 ps, u_cfg_bus.g_lane[4].addr_q[2]$_DFF_P_/QN (top) to u_lane4/cfg_addr_q[2]$_DFF_P_/D (u_lane4)
+   flat_timing FF: all passed
+
+The FF hold across the lane edge reads +1.6 ps flat against +5.9 ps on the lane's model, a
+gap of the size that the frozen design showed (section 6). On the ECO's netlists ``make scan
+SCAN_LANE=build/dftp_lane_eco/6_final.v SCAN_TOP=build/dftp_top_eco/6_final.v`` passes
+through every chain (9,728 lane flops, 86,278 with the top). The latency and four-state
+reset simulations of the patched copy (``tests/latency/run.sh`` and ``tests/reset_x/run.sh``
+run in ``build/eco/src``) pass with the frozen design's figures (scatter 5 cycles, 960-point
+transform 1,405 cycles). ``scripts/check_targets.tcl`` with ``CHECK_ODB`` set to the ECO
+databases passes: the lane at 59.0% utilization and 7.3% SLVT of 71,745 cells, the top as
+T25.
+
+The ECO configuration is therefore not signed off. Its one open item is the lane's setup on
+the final add of the gain into ``tx_word``, listed in ``signoff/pending`` together with the
+top's levels check that follows from it.

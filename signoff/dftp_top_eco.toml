@@ -22,8 +22,11 @@ gds   = "build/dftp_top_eco/6_final.gds"
 # ------------------------------------------------------------------------------
 
 # The top's ECO swaps threshold flavours on the frozen top's routed database
-# and moves nothing, so every cell keeps its place and the wires stay.
+# and moves nothing, so every cell keeps its place and the wires stay. Its
+# lane clock walk sets the flavour of the leaf buffers above the lanes for the
+# ECO lane's edge timing, so those masters may differ from the frozen top's.
 [frozen]
 start  = "build/dftp_top/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "logic", "placement", "clock_tree"]
-reason = "the top's ECO only swaps threshold flavours, on the frozen top's routed wires"
+except = ["clkbuf_leaf_*_clk"]
+reason = "the top's ECO only swaps threshold flavours, on the frozen top's routed wires, the leaf buffers above the lanes among them"

@@ -10,7 +10,7 @@ and a register port on its own 100 MHz clock.
 
 ![Assembled top GDS: eight lanes in two rows facing the spine, M1 to M5; the SRAMs are the empty rectangles](doc/images/dftp_top_gds.png)
 
-**Status: frozen design signed off at both levels; the gain ECO is in progress.** The register port now keeps the completion of an access that the core half has
+**Status: frozen design signed off at both levels; the gain ECO is not signed off.** The register port now keeps the completion of an access that the core half has
 acknowledged across a core reset (commit fc3592f), so the top was laid out again as run T25
 (`runs/ninth_pass.rst`). The lane's run L16 rebuilds L14 with the same results, and its
 sign-off S36 (commit a843e70) ends SIGNOFF PASS with 28 items passed (setup +0.4 ps at SS,
@@ -19,10 +19,15 @@ passed 28 items (setup +2.5 ps at SS, hold +5.9 ps at FF, DRC and LVS clean, IR 
 of its 2.0% share) and failed only the levels check, because it read the lane's report of
 S33, whose function groups had run before the bench's register reset run was repaired. S38,
 every group again on the same database after S36 (commit 2c9234d), ends SIGNOFF PASS with 29
-items passed and S35's figures. Flat timing F11 across both levels passes at SS and FF (hold +4.1 ps at FF), and
-`signoff/pending` is empty. The per-user gain ECO (`doc/eco.rst`, patches in `eco/`) is
-specified, reviewed and passes the bench on its RTL; its physical ECO is scripted to global
-route, and its detailed route, timing closure and sign-off are open.
+items passed and S35's figures. Flat timing F11 across both levels passes at SS and FF (hold +4.1 ps at FF).
+
+The per-user gain ECO (`doc/eco.rst`, patches in `eco/`) shares T25's top. Its lane is routed
+(run L20, 0 router violations, 2 frozen cells moved of the 2,079 allowed) and its sign-off
+S39 passes every group but setup, which misses by 14.8 ps at SS on the final add of the gain
+into `tx_word` (`runs/lane_gain_eco.rst`, section 11). The top's ECO T26 on T25's wires and
+its sign-off S40 (commit 13aa28c) pass every group but frozen, whose exception for the leaf
+buffers above the lanes was then added and passes (S42), and levels, which follows the
+lane's miss (`runs/ninth_pass.rst`, section 9). Both misses stand in `signoff/pending`.
 
 **RTL freeze: commit fb65ce9.** The lane's logic is that of commit 1560b5c; fb65ce9 only
 holds two assertions of the engine until a reset has been seen. The top's logic is that of
@@ -36,16 +41,16 @@ gives them 57.9% (run L14, 52 to 60% allowed).
 
 ## Targets and results
 
-The targets of the specification are listed below with the measured results. The lane's
-figures come from its sign-off runs S20 and S33 on runs L14 and L16, which give the same
-database (extracted parasitics, SS 0.63 V 100 C, TT and FF, 5% OCV, 25 ps setup and 8 ps hold
+The targets of the specification are listed below with the measured results of the frozen
+design. The lane's figures come from its sign-off runs S20 and S36 on runs L14 and L16, which
+give the same database (extracted parasitics, SS 0.63 V 100 C, TT and FF, 5% OCV, 25 ps setup and 8 ps hold
 uncertainty), and the top's from its sign-off runs S35 and S38 on run T25. The runs are
 described in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, lane | slack >= 0 | +0.4 ps at SS, +123.0 ps at TT, +166.5 ps at FF | S20, S33 |
-| Hold, lane, SS and FF | slack >= 0 | +19.0 ps at SS, +4.6 ps at FF | S20, S33 |
+| Setup, lane | slack >= 0 | +0.4 ps at SS, +148.4 ps at TT, +189.9 ps at FF | S36 |
+| Hold, lane, SS and FF | slack >= 0 | +19.0 ps at SS, +4.6 ps at FF | S36 |
 | Setup, top | slack >= 0 | +2.5 ps at SS, +123.1 ps at TT, +163.8 ps at FF | S35 |
 | Hold, top, SS and FF | slack >= 0 | +27.1 ps at SS, +5.9 ps at FF | S35 |
 | Setup and hold, flat across both levels | slack >= 0 | setup +0.4 ps at SS; hold +20.6 ps at SS, +4.1 ps at FF | F11 |
@@ -61,6 +66,26 @@ described in `runs/`.
 | 960-point transform, last sample to done | at most 1,500 cycles | 1,405 cycles | `tests/latency` |
 | Cells, lane | plan 27,000, limit 81,000 | 63,690 at synthesis, 69,323 routed | S33, `check_targets.tcl` on L16 |
 | Cells, top's own logic | plan 16,000, limit 48,000 | 23,617 at synthesis, 37,307 routed, lanes aside | S35, `check_targets.tcl` on T25 |
+
+The gain ECO's results are listed below beside the frozen design's, from the ECO sign-off
+runs S39 (lane, L20) and S40 (top, T26), flat timing F12 and the project's scripts on the
+ECO databases and the patched copy.
+
+| Target | Limit | Frozen design | Gain ECO | Run (ECO) |
+|---|---|---|---|---|
+| Setup, lane, SS | slack >= 0 | +0.4 ps | **-14.8 ps** (final add into `tx_word`) | S39 |
+| Hold, lane, FF | slack >= 0 | +4.6 ps | +3.5 ps | S39 |
+| Setup, top, SS | slack >= 0 | +2.5 ps | +2.0 ps | S40 |
+| Hold, top, FF | slack >= 0 | +5.9 ps | +5.9 ps | S40 |
+| Flat setup SS, hold FF | slack >= 0 | +0.4 ps, +4.1 ps | **-14.8 ps**, +1.6 ps | F12 |
+| Frozen lane cells moved | at most 2,079 | -- | 2 | S39, `make lane-eco` |
+| Outline, pins, macro placement | unchanged | -- | unchanged | S39 (frozen check) |
+| Static IR drop, lane and top | 1.0% and 2.0% shares | 0.60%, 1.41% | 0.60%, 1.42% | S39, S40 |
+| SLVT share | at most 35% | lane 6.5%, top 12.9% | lane 7.3%, top 12.9% | `check_targets.tcl` on L20, T26 |
+| Lane utilization | 54% (52 to 60%) | 57.9% | 59.0% | `check_targets.tcl` on L20 |
+| Scatter latency | at most 8 cycles | 5 | 5 | `tests/latency` on the patched copy |
+| Readout latency | at most 11 cycles | 10 | 10 | bench, S40 |
+| 960-point transform | at most 1,500 cycles | 1,405 | 1,405 | `tests/latency` on the patched copy |
 
 The lane's clock tree has a mean insertion delay of 246.9 ps at SS on extracted wires over
 its 9,582 flops (201.0 to 278.5 ps, the six early flops at the low end), measured by
@@ -96,21 +121,16 @@ Open, with the runs that show them:
 - CI passed in 1,123 s (run C3, beside a 6-thread route), 77 s inside the 20-minute aim, and
   took 2,079 s and 2,355 s (C1, C2) on a machine running about twice its core count
   (`runs/ci_time.rst`). The margin is small.
-- The per-user gain ECO: specified (`doc/eco.rst`), reviewed (Quiltra-DFTP Design Review,
-  section 5, with findings 2, 3, 5, 6 and 7 open), RTL and bench as patches in `eco/` whose
-  bench check passes on the patched copy (run GB4, and again on the merged bench). The
-  physical ECO (`make lane-eco`, `runs/lane_gain_eco.rst`) finds exactly the changed
-  registers (40 changed, 178 added, 32 removed), brings in 1,744 gates, removes 165 frozen
-  cells and moves 2 (limit 2,079), and keeps eight chains of 1,216 flops. Its detailed route
-  (L15) stopped on DRT-1231 at a frozen pin; on global-route wires it read -41.6 ps of setup
-  at `tx_word[19]` and -17.9 ps of hold on a new scan link. With leaf buffers of their own
-  for the mapper's new flops (Design Review, section 5, finding 2) the new paths read +7.8 ps
-  of setup at SS and +11.6 ps of hold at FF on global-route wires (L17f), not yet routed.
-  The routed ECO lane, its
-  sign-off (`signoff/dftp_lane_eco.toml`), the top's ECO (`make top-eco`,
-  `signoff/dftp_top_eco.toml`), the ECO's hand-off views and flat timing are not done, so
-  the top of T25 has no sign-off in the gain ECO's configuration. The hand-off views of the
-  frozen design (`make handoff`) have not been written from T25.
+- The per-user gain ECO misses setup in its lane by 14.8 ps at SS (S39, 15 endpoints of
+  `tx_word`). The path is the carry-propagate add of the carry-save product, with rounding and
+  saturation, 708 ps of logic, launched from the gain leaf buffers 10 to 12 ps later than the
+  frozen leaves that capture `tx_word`. The product stage before it has +1.6 ps, so no clock
+  move closes it, and repair at global route reaches no more than +20.4 ps there before
+  legalization and extraction take 35 ps (`runs/lane_gain_eco.rst`, section 11). The next
+  step is a pipeline stage inside the add, a change of the RTL patch and its bench, then the
+  lane ECO again. The top's levels check in the ECO configuration is open for the same
+  reason. Design Review findings 3, 5, 6 and 7 of section 5 remain open. The hand-off views of
+  the frozen design (`make handoff`) have not been written from T25, and the ECO has none.
 - Release 1.0 (`make signoff` from a clean checkout with the ECO) has not been run.
 
 ## Test
